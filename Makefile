@@ -98,7 +98,7 @@ sim:
 	$(FLOW_BUILD)/sim/obj/bench $(bench_plusargs) | tee $(FLOW_BUILD)/sim/bench.log
 
 signoff-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(FLOW_BUILD)/signoff/bench -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(FLOW_BUILD)/signoff/bench -j $(THREADS)
 
 # CONTINUOUS INTEGRATION
 # Every part runs even when an earlier one fails, so that one landing shows all misses.

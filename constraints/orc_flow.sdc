@@ -76,3 +76,17 @@ set_max_delay -ignore_clock_latency 1000 -from [get_clocks ring_clk] -to [get_cl
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # As above, from the ring side.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+
+# SCAN LINKS ACROSS THE CROSSING
+# With scan_en free, a chain's link from a core flop to a ring flop's scan input (or
+# back) also reads as a transfer between core_clk and ring_clk. It carries data only in
+# scan test, where the ring flops take test_clk_g3 through the ring mux and the link is
+# timed as a core_clk path with hold, as above. Its core_clk and ring_clk view is no
+# path, and its one-period bound would forbid the hold buffers that the link needs.
+# The scan inputs exist once the flops are replaced, from the floorplan on.
+set scan_inputs [get_pins -quiet */SI]
+if {[llength $scan_inputs] > 0} {
+  set_false_path -setup -from [get_clocks core_clk] -through $scan_inputs -to [get_clocks ring_clk]
+  # As above, from a ring flop to a core flop's scan input.
+  set_false_path -setup -from [get_clocks ring_clk] -through $scan_inputs -to [get_clocks core_clk]
+}

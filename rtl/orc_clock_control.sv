@@ -17,6 +17,7 @@ module orc_clock_control (
 );
 
   logic [1:0] phase;
+  logic       open_next;
   logic       aon_enable;
   logic [3:0] group_enable;
 
@@ -30,7 +31,16 @@ module orc_clock_control (
   end
 
   // ENABLES
-  assign gates_open = !gating_enable || wake || reset;
+  // The group enable comes from one register on clk_aon beside the root gates, so the
+  // gates' enable path starts at a register and not at the units' leaf registers deep in
+  // the tree. Wake terms that can rise while the gates are closed enter it a cycle early
+  // (see the wake conditions of the specification); the others keep the gates open for
+  // one edge after they fall.
+  assign open_next = !gating_enable || wake || reset;
+
+  always_ff @(posedge clk_aon) begin
+    gates_open <= open_next;
+  end
 
   assign aon_enable = test_mode ? phase == 2'd0 : 1'b1;
 

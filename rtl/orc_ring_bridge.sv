@@ -125,6 +125,8 @@ module orc_ring_bridge (
     end
   end
 
-  assign busy = pending;
+  // start counts too, so that the registered wake opens the gates for the access that
+  // follows the edge which sets pending.
+  assign busy = pending || start;
 
 endmodule

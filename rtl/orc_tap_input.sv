@@ -46,6 +46,8 @@ module orc_tap_input (
     assign status[lane] = lane_status;
   end
 
-  assign busy = |valid;
+  // The port's own valid bits count too, so that the registered wake opens the gates for
+  // the edge after the one that registers the header.
+  assign busy = (|valid) | (|valid_in);
 
 endmodule

@@ -247,22 +247,34 @@ module orc_window #(
 
   // HEAD TIMEOUT
   // Entries 0 and 1 are both watched, so a hole at entry 0 does not hold back the
-  // timeout of the oldest record behind it. head_due feeds the root clock gate
-  // enables, so the test TIME - stamp >= TIMEOUT is one three-operand sum: its
-  // sign gives the answer when TIME >= stamp, and the wrapped case adds 2^32.
-  logic [1:0][33:0] margin;
-  logic [1:0] due_now;
+  // timeout of the oldest record behind it. The test TIME - stamp >= TIMEOUT is one
+  // three-operand sum: its sign gives the answer when TIME >= stamp, and the wrapped
+  // case adds 2^32. head_due wakes the gated clocks through the registered enable, so
+  // it also holds one timestamp ahead (TIME + 1), when the head falls due at the next
+  // edge and the gates must already be open for it.
+  logic [1:0][1:0][33:0] margin;
+  logic [1:0][1:0]       due_at;
+  logic [1:0]            due_now;
+  logic [31:0]           time_next;
+
+  assign time_next = time_now + 32'd1;
 
   for (genvar k = 0; k < 2; k++) begin : g_age
-    logic unwrapped;
+    for (genvar ahead = 0; ahead < 2; ahead++) begin : g_time
+      logic [31:0] time_seen;
+      logic        unwrapped;
 
-    assign margin[k] = {2'b00, time_now} - {2'b00, record[k][63:32]} - {2'b00, timeout};
-    assign unwrapped = time_now >= record[k][63:32];
-    assign due_now[k] = outstanding[k]
-                      & (unwrapped ? ~margin[k][33] : ~(margin[k][33] & ~margin[k][32]));
+      assign time_seen = ahead == 0 ? time_now : time_next;
+      assign margin[k][ahead] = {2'b00, time_seen} - {2'b00, record[k][63:32]} - {2'b00, timeout};
+      assign unwrapped = time_seen >= record[k][63:32];
+      assign due_at[k][ahead] = outstanding[k]
+                              & (unwrapped ? ~margin[k][ahead][33]
+                                           : ~(margin[k][ahead][33] & ~margin[k][ahead][32]));
+    end
+    assign due_now[k] = due_at[k][0];
   end
 
-  assign head_due = |due_now;
+  assign head_due = |due_at;
   assign timeout_event = due & outstanding[1:0] & ~clear[1:0];
 
   always_ff @(posedge clk_lower) begin
