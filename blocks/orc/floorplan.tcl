@@ -119,6 +119,15 @@ foreach inst [$block getInsts] {
     -max_density [expr {round($channel_density * 100)}]
 }
 
+# WINDOW FUNNEL
+# Over the queue stacks M6 is the only horizontal signal layer, and the queue heads,
+# keys and timestamps come down from it at the window band's west edge. The trial
+# global route of r05 overflowed along that edge (x = 65 to 80 um). A strip of the
+# window band at half density there leaves M2 and M4 tracks for them; a trial with it
+# and routability-driven placement overflowed at 200 points, against 261 without it.
+create_blockage -region [list [expr {$queue_east + $halo_x}] $core_y0 \
+  [expr {$queue_east + $halo_x + $funnel_width}] $core_y1] -max_density [expr {round($channel_density * 100)}]
+
 # PINS
 # Ingress headers enter on the north half of the west edge, toward the queues,
 # and egress headers on the south half, toward the key broadcast under the

@@ -18,6 +18,7 @@ set record_macro fakeram_256x64
 set pin_channel 12.0                   ;# free rows at each macro column's pin edge
 set macro_halo {0.3 0.54}              ;# x and y, cut from the rows around every macro
 set channel_density 0.5                ;# placement limit in the pin channels, kept for hold buffers
+set funnel_width 12.0                  ;# half-density strip at the window band's west edge
 
 # PINS
 set west_pins {clk rst_n ingress_* egress_*}
@@ -47,7 +48,7 @@ set scan_exclude {u_clock_control.phase* *scan_phase*}
 # PLACEMENT
 set place_density 0.65
 set place_padding 1                    ;# sites each side of a cell
-set place_routability_driven 0         ;# the trial route at the floorplan judges the need
+set place_routability_driven 1         ;# the trial route at the floorplan overflowed without it (r05)
 
 # POWER GRID
 # Pitches are between straps of one net, and VDD and VSS alternate at the

@@ -157,7 +157,9 @@ write_reports 2_floorplan
 # Only M5 to M7 cross the macros, so overflow is judged on a trial placement of
 # this floorplan. The trial is not kept. Clock and reset nets are left out,
 # since the tree and repair will buffer them.
-global_placement -density $place_density -pad_left $place_padding -pad_right $place_padding
+set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
+set routability [expr {$place_routability_driven ? "-routability_driven" : ""}]
+global_placement {*}$routability -density $place_density -pad_left $place_padding -pad_right $place_padding
 set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
 utl::teeStringBegin
 global_route -congestion_iterations 10 -allow_congestion -skip_large_fanout_nets 1000 -verbose \
