@@ -572,8 +572,16 @@ In func the wake logic holds ``g0`` to ``g3`` open while any of these holds:
 * the memory test running
 * the window head due for its timeout (``head_due``)
 
-A valid bit is registered on ``aon`` at the edge that registers its header, and it opens the gates for the next edge,
-when the port registers hand the header on. The clock tree of ``aon`` is never gated in func.
+The enable of ``g0`` to ``g3`` is one register on ``clk_aon`` beside the root gates, which takes
+``!gating_enable | wake | reset`` at every edge, so the gates' enable path starts at a register and not at leaf
+registers deep in the tree. A term that can rise while the gates are closed therefore enters one cycle early: the
+ports' own valid bits (so the edge that registers a header also opens the gates for the next edge, when the port
+registers hand it on), the bridge's start of an access, and the head timeout compared one timestamp ahead
+(``TIME + 1``). Every other term rises only at an edge of an open gate, while an older term still holds the enable,
+and the gates stay open for one edge after the last term falls. A write of ``gating_enable`` takes effect one edge
+later. A core reset opens the gates from the first edge at which it is seen, and every reset lasts at least two edges
+of ``clk_aon`` (the synchronizer's release), so each group sees at least one reset edge. The clock tree of ``aon`` is
+never gated in func.
 
 Phase generator and ``scan_phase``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,5 +1,10 @@
 source flow/lib/openroad.tcl
-load_stage 3_place tt
+# The placed database by default; IR_STAGE names a later one (the routed design's).
+set ir_stage 3_place
+if {[info exists ::env(IR_STAGE)] && $::env(IR_STAGE) ne ""} {
+  set ir_stage $::env(IR_STAGE)
+}
+load_stage $ir_stage tt
 
 # TOP LAYER RESISTANCE
 # The platform gives M8 and M9 no resistance, which stops the analysis, so the
@@ -76,8 +81,10 @@ foreach cell [get_cells *] {
 
 dict for {inst power} $liberty_power {
   if {[dict exists $added_power $inst]} {
-    set_pdnsim_inst_power -inst [$inst getName] -power [dict get $added_power $inst]
+    # set_pdnsim_inst_power replaces the instance's Liberty power, so it is given
+    # the sum (an earlier version gave the difference alone, and r03 solved about 14 mW).
     set power [expr {$power + [dict get $added_power $inst]}]
+    set_pdnsim_inst_power -inst [$inst getName] -power $power
   }
   set box [$inst getBBox]
   set fraction [expr {(([$box xMin] + [$box xMax]) / 2.0 - $core_x0) / $core_width}]

@@ -6,6 +6,8 @@ export FLOW_BLOCK=${FLOW_BLOCK:-orc}
 build=${FLOW_BUILD:-build/$FLOW_BLOCK}
 export FLOW_BUILD=$build
 work=$build/shift_ir
+stage=${IR_STAGE:-3_place}
+export IR_STAGE=$stage
 periods=40
 source scripts/netlist_sim.sh
 export TMPDIR=/tmp
@@ -16,7 +18,7 @@ mkdir -p $work
 
 # SHIFT ACTIVITY
 # The grid script analyses the placed database, so the shift runs on its netlist.
-SCAN_STAGE=3_place SCAN_ACTIVITY_FILE=$work/shift.vcd SCAN_ACTIVITY_PERIODS=$periods scripts/scan_shift.sh \
+SCAN_STAGE=$stage SCAN_ACTIVITY_FILE=$work/shift.vcd SCAN_ACTIVITY_PERIODS=$periods scripts/scan_shift.sh \
   || fail "no shift activity"
 window=($(sed -n 's/^RESULT activity_window_ns \([0-9.]\+\) \([0-9.]\+\)$/\1 \2/p' $build/scan_shift/shift_activity.log))
 [[ ${#window[@]} == 2 ]] || fail "no activity window in $build/scan_shift/shift_activity.log"

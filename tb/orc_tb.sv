@@ -3073,7 +3073,7 @@ module orc_tb;
     // Idle interval: no TLPs and no ring accesses, with the ring clock and TIME running
     wait_cycles(100);
     idle_start_ns = $realtime;
-    wait_cycles(2200);
+    wait_cycles(10000);
     idle_end_ns = $realtime;
     $display("FIGURE idle_start_ns %0d", longint'(idle_start_ns));
     $display("FIGURE idle_end_ns %0d", longint'(idle_end_ns));
