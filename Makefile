@@ -100,6 +100,12 @@ sim:
 signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(FLOW_BUILD)/signoff/bench -j $(THREADS)
 
+# SIGN-OFF
+# Every stage to GDS and the hand-off views, then every check of every mode.
+.PHONY: signoff
+signoff: finish views
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+
 # CONTINUOUS INTEGRATION
 # Every part runs even when an earlier one fails, so that one landing shows all misses.
 ci:

@@ -87,3 +87,13 @@ hold at the fast corner. Area is standard-cell area from the stage's database, o
      - 
      - 
      - r06_clock_tree_trial.rst
+   * - r07
+     - 4495141
+     - placement; clock tree built, setup repair stopped
+     - -49.1 (placed), -143.5 (tree, before repair)
+     - -28.9 (placed)
+     - 
+     - 2 (floorplan)
+     - 
+     - 60,775
+     - r07_registered_wake.rst

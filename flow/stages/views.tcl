@@ -27,6 +27,10 @@ switch -glob $view {
     }
     write_verilog -remove_cells $physical_only $views_dir/$block_name.v
 
+    # SCAN CHAINS
+    # The chain and group definitions that the placement stage wrote, as built.
+    file copy -force $build_dir/reports/scan_chains.txt $views_dir/${block_name}_scan_chains.txt
+
     # PARASITICS
     # Extraction drops the router's patches from the database in memory, so this
     # session saves no database.

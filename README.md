@@ -9,27 +9,29 @@ ten SRAM macros.
 
 ![Placed orc, run r05: three queue columns (west), window and matrix (middle), trace and log columns (east)](doc/images/orc_place.png)
 
-The picture is made by `scripts/layout_picture.py` from the placed database of run r05.
+The picture is made by `scripts/layout_picture.py` from the placed database of run r05 (r07's placement has the
+same floorplan, with a half-density strip at the window band's west edge; its picture is not yet made).
 
 ## Targets and results
 
-Figures come from the runs named, recorded in `runs/`; commits as given there. Nothing is signed off yet: the block
-has been taken through placement only.
+Figures come from the runs named, recorded in `runs/`; commits as given there (this table: up to 37779e4). Nothing is
+signed off yet: the block has been taken through placement and a clock tree whose setup repair did not finish (r07).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | WNS -31.4 ps, TNS -6.2 ns after placement, ideal clock | r05 |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | WNS -49.1 ps, TNS -28.9 ns after placement, ideal clock; -143.5 ps after the tree, before repair | r07 |
 | Hold, func and shift, SS and FF | closed | not yet measured (no clock tree) | |
 | Throughput | 2,000 egress headers checked per 1,000 cycles | 2,000 (bench `workload` on RTL) | `make ci` |
 | Verdict latency | at most 12 cycles | 9 cycles, at most 12 in a three-record burst (bench `stream`) | `make ci` |
-| Cell count | about 48,000 (estimate); sign-off ceiling 96,000 x 1.5 | 59,385 synthesized at `WINDOW_DEPTH = 48`, 60,620 after placement | r01, r05 |
-| Floorplan | 1.6:1 at 52% | 198.774 x 124.470 um (1.597:1), 52.00% at the floorplan, 56.39% after placement | r05 |
-| SLVT share | at most 28% of cells | 2.0% after placement | r05 |
+| Cell count | about 48,000 (estimate); sign-off ceiling 96,000 x 1.5 | 60,262 synthesized at `WINDOW_DEPTH = 48`, 60,775 after placement | r01, r07 |
+| Floorplan | 1.6:1 at 52% | 199.476 x 124.740 um (1.599:1), 52.00% at the floorplan, 55.51% after placement | r07 |
+| SLVT share | at most 28% of cells | 1.7% after placement | r07 |
 | Functional static IR | at most 2.4% per rail at the heaviest case (3% at 1.25 times) | not measured: the early analysis (1.57% VDD, r03) solved about 14 mW, not the 77 mW it reports | r03 |
 | Shift static IR | at most 3% per rail | 1.59% VDD, 1.38% VSS on r05's placement, before the clock tree | `make shift-ir` |
 | Idle power | standard-cell idle power at most 15% of full load | 6.0% (0.82 of 13.60 mW) on r05's placed netlist, before the clock tree | `make idle-ratio` |
-| Signal layers | M1 to M7, power on M8 and M9 | grid on M1, M2, M5 to M9; trial global route at the floorplan overflows at 300 points; no routing yet | r05 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 in control | `signoff --only lock,design,bench,mutants` on 5396744 |
+| Signal layers | M1 to M7, power on M8 and M9 | grid on M1, M2, M5 to M9; trial global route at the floorplan overflows at 2 points; no routing yet | r07 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 in control | `signoff --only lock,design,bench,mutants,coverage` on 7c2601c |
+| Coverage | the sign-off bar | passes (4 points in constant code not counted) | `signoff --only lock,design,bench,mutants,coverage` on 7c2601c |
 
 ## Status
 
@@ -54,20 +56,20 @@ Open:
 - CI time: the flow through placement alone takes about 33 minutes (r05), over the 20 minutes aimed at. `make ci`
   has been run in its parts (the sign-off bench and mutants, the placement, the checks and the early run), not yet
   end to end from `.ci/run` with an empty HOME.
-- Routing congestion: the trial global route of r05's floorplan overflows at 300 points in the channel east of the
-  third queue column. Detailed routing waits for that to be cleared.
-- Routing, GDS, the hand-off views and a whole `signoff run` in every mode have not been run on this design yet. Their
-  stage scripts are in `flow/stages/` and `blocks/orc/`. The clock tree ran once, on r02's placement (r06): the five
-  groups' mean insertion delays agree within 11 ps at SS, hold closed, but setup missed by 520 ps at the root gates'
-  enables, whose wake term must be registered in the RTL.
+- Clock tree stage (r07): the tree is balanced (group means 625 to 640 ps at SS) and the root gates' enable, now
+  registered, no longer limits setup, but setup repair after the tree reached only -122.7 ps in three hours and was
+  stopped. The path from the queue heads through the retire unit's age compare to the read-ahead slots needs an RTL
+  change, and setup repair after the tree needs a bound. The RTL is therefore not frozen yet.
+- Routing, GDS, the hand-off views (`make views`, which also copies the scan chain file) and a whole `signoff run` in
+  every mode (`make signoff`) have not been run on this design yet; signoff/pending does not exist yet for that reason.
 - The project's own scripts (`make four-state-reset scan-shift idle-ratio shift-ir design-figures`) pass on r05's
   placed database: no unknown control output after reset on RTL or netlist, all 16 chains flushed, SLVT 2.0%. Their
   power figures come before the clock tree, where clock pin activity reads low, so they must be run again on the final
   database.
-- `scripts/early_ir.tcl` is wrong: `set_pdnsim_inst_power` replaces an instance's power instead of adding to it, so the
-  functional analysis of r03 solved about 14 mW, not the 77 mW it reports. Its 1.57% is not a figure at the heaviest
-  case; the sign-off IR check of a full run will give the real one.
-- The bench's idle interval is 2,200 cycles, shorter than the 10,000 the specification asks for.
+- `scripts/early_ir.tcl` now gives each instance its whole power (the version of r03 replaced the Liberty power with
+  the difference and solved about 14 mW, not the 77 mW it reported). It has not been run again since the fix, so there
+  is no functional IR figure.
+- The bench's idle interval is now the specified 10,000 cycles (37779e4); the idle ratio has not been measured again.
 - The macros are accessed during shift (their enables are not held by `scan_en`), about 4.8 mW of group 0's window.
 - The cell count is 26% over the estimate at the lowest accepted window depth (r01). Function was not cut to reach it.
 - The bump land size (16 um) used for IR is an assumption, not a figure from a bump drawing.
