@@ -101,10 +101,14 @@ signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(FLOW_BUILD)/signoff/bench -j $(THREADS)
 
 # SIGN-OFF
-# Every stage to GDS and the hand-off views, then every check of every mode.
+# Every stage to GDS and the hand-off views, then every check of every mode and the
+# project's own scripts. Every part runs even when an earlier one fails.
 .PHONY: signoff
 signoff: finish views
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	$(MAKE) four-state-reset final-checks || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 # Every part runs even when an earlier one fails, so that one landing shows all misses.

@@ -95,10 +95,10 @@ puts "ECO nets routed again: [llength $changed]"
 
 # ROUTE
 global_route -end_incremental -congestion_report_file $build_dir/reports/7_eco_congestion.rpt
-detailed_route -output_drc $build_dir/reports/7_eco_drc.rpt -top_routing_layer $max_signal_layer -verbose 1
+detailed_route -output_drc $build_dir/reports/7_eco_drc.rpt -verbose 1
 if {[check_antennas -report_file $build_dir/reports/7_eco_antennas.rpt] > 0} {
   repair_antennas -iterations 5
-  detailed_route -output_drc $build_dir/reports/7_eco_drc.rpt -top_routing_layer $max_signal_layer -verbose 1
+  detailed_route -output_drc $build_dir/reports/7_eco_drc.rpt -verbose 1
 }
 if {![design_is_routed]} {
   error "The ECO left nets unrouted."

@@ -58,6 +58,8 @@ if {$misses} {
   report_corner_slack 5_route_repaired
 }
 
+save_stage 5_1_global
+
 # ANTENNAS
 # The kit's technology LEF has no antenna rules, so repair runs only if rules are
 # ever added to it.
@@ -66,10 +68,11 @@ if {[check_antennas -report_file $build_dir/reports/5_route_global_antennas.rpt]
 }
 
 # DETAILED ROUTE
-detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -top_routing_layer $max_signal_layer -verbose 1
+# The router keeps to the layers that set_layers gave.
+detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -verbose 1
 if {[check_antennas -report_file $build_dir/reports/5_route_antennas.rpt] > 0} {
   repair_antennas -iterations 5
-  detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -top_routing_layer $max_signal_layer -verbose 1
+  detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -verbose 1
 }
 if {![design_is_routed]} {
   error "Detailed routing left nets unrouted."
