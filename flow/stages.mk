@@ -10,8 +10,10 @@ cts_hash := $(call content_hash,flow/lib/*.tcl flow/stages/cts.tcl \
   blocks/$(FLOW_BLOCK)/setup.tcl blocks/$(FLOW_BLOCK)/clock.tcl blocks/$(FLOW_BLOCK)/repair.tcl constraints/*.sdc) $(shell openroad -version)
 clock_report_hash := $(call content_hash,flow/lib/*.tcl scripts/clock_report.tcl \
   blocks/$(FLOW_BLOCK)/setup.tcl constraints/*.sdc) $(shell openroad -version)
-route_hash := $(call content_hash,flow/lib/*.tcl flow/stages/route.tcl \
+global_route_hash := $(call content_hash,flow/lib/*.tcl flow/stages/global_route.tcl \
   blocks/$(FLOW_BLOCK)/setup.tcl blocks/$(FLOW_BLOCK)/repair.tcl constraints/*.sdc) $(shell openroad -version)
+route_hash := $(call content_hash,flow/lib/*.tcl flow/stages/route.tcl \
+  blocks/$(FLOW_BLOCK)/setup.tcl constraints/*.sdc) $(shell openroad -version)
 finish_hash := $(call content_hash,flow/lib/*.tcl flow/stages/finish.tcl scripts/stream_gds.py \
   blocks/$(FLOW_BLOCK)/setup.tcl constraints/*.sdc) $(shell openroad -version) $(shell klayout -v)
 views_hash := $(call content_hash,flow/lib/*.tcl flow/stages/views.tcl \
@@ -22,14 +24,16 @@ eco_hash := $(call content_hash,flow/lib/*.tcl flow/stages/eco.tcl scripts/strea
 
 $(eval $(call stamp_rule,cts,$(cts_hash)))
 $(eval $(call stamp_rule,clock_report,$(clock_report_hash)))
+$(eval $(call stamp_rule,global_route,$(global_route_hash)))
 $(eval $(call stamp_rule,route,$(route_hash)))
 $(eval $(call stamp_rule,finish,$(finish_hash)))
 $(eval $(call stamp_rule,views,$(views_hash)))
 $(eval $(call stamp_rule,eco,$(eco_hash)))
 
-.PHONY: cts route finish views eco
+.PHONY: cts global-route route finish views eco
 
 cts: $(FLOW_BUILD)/4_cts.odb $(FLOW_BUILD)/reports/4_cts_clock_ss.rpt $(FLOW_BUILD)/reports/4_cts_clock_ff.rpt
+global-route: $(FLOW_BUILD)/5_1_global.odb
 route: $(FLOW_BUILD)/5_route.odb
 finish: $(FLOW_BUILD)/6_final.gds
 views: $(VIEW_FILES)
@@ -46,7 +50,13 @@ $(FLOW_BUILD)/reports/4_cts_clock_%.rpt: $(FLOW_BUILD)/4_cts.odb $(STAMPS)/clock
 	CLOCK_STAGE=4_cts CLOCK_CORNER=$* $(OPENROAD) -log $(LOGS)/4_cts_clock_$*.log scripts/clock_report.tcl
 
 # ROUTING
-$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/4_cts.odb $(STAMPS)/route.hash
+# Detailed routing takes hours at this size, so it starts from the saved global
+# route and a change to it leaves the global route as it is.
+$(FLOW_BUILD)/5_1_global.odb: $(FLOW_BUILD)/4_cts.odb $(STAMPS)/global_route.hash
+	@mkdir -p $(LOGS)
+	$(OPENROAD) -log $(LOGS)/5_1_global.log flow/stages/global_route.tcl
+
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_global.odb $(STAMPS)/route.hash
 	@mkdir -p $(LOGS)
 	$(OPENROAD) -log $(LOGS)/5_route.log flow/stages/route.tcl
 
