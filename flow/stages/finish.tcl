@@ -7,6 +7,16 @@ load_stage 5_route ss
 # Every free site is filled, because the kit's deck needs unbroken rails and wells.
 filler_placement [plain_fillers]
 check_placement -verbose
+
+# SUPPLY PINS
+# global_connect skips cells that are kept from repair, which left the 1,063 tree
+# cells without supply (r11). Nothing is repaired after this stage, so they are
+# released first.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
 
 # DATABASE, DEF AND GDS
