@@ -77,3 +77,32 @@ reason = "scan flops and chains are inserted after global placement; the RTL has
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
+
+# CLOCK-DOMAIN CROSSINGS
+# The ring bridge passes one register access at a time with a four-phase handshake.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_bridge.ring_request", "u_ring_bridge.core_acknowledge"]
+reason = "four-phase request and acknowledge of the ring bridge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["bridge_write", "bridge_address", "bridge_write_data"]
+to = ["csr_write", "csr_address", "csr_write_data"]
+reason = "access fields held by the ring node while the request is high, loaded in the core on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["bridge_read_data", "csr_status"]
+to = ["bridge_write_data", "u_ring_node.held_status"]
+reason = "read data and status held by the core from its acknowledge until the next request, loaded on the ring side on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "core reset, asserted asynchronously and released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+reason = "ring reset, asserted asynchronously and released through a reset synchronizer in each domain"
