@@ -993,6 +993,13 @@ run times, what they leave out and each finding.
 
 Both check ownership, data, order and deadlock. Each counterexample becomes a bench test.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 7c2601c, the RTL of the first full pass to GDS and sign-off (run r11). From the freeze on,
+an RTL change needs a reason from a timing or sign-off report, a review finding or a failing test, and the run record
+that takes it in names that reason. The bench, the reference model and the scripts are not frozen.
+
 Mutants, coverage and our own scripts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

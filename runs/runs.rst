@@ -127,3 +127,23 @@ hold at the fast corner. Area is standard-cell area from the stage's database, o
      - 
      - 
      - r08_first_pass.rst
+   * - r11
+     - db5a0b4 (tree), fa6500b (routing on)
+     - detailed route clean, fill, GDS, views, whole ``signoff run``
+     - -174.2 (tree and hold repair, the ``scan_in`` path), -402.0 (global route), -402 (routed, extracted)
+     - -104.1 (tree), -350.9 (global route), -351.9 (routed)
+     - -28.9 (global route, repaired), -23.1 (routed, FF)
+     - 0
+     - 0 (router markers); signoff drc passes
+     - 69,744
+     - r11_full_pass.rst
+   * - r12
+     - 4_1_tree of r11 with the scan ports in the scan-link exception
+     - setup repair trial after the tree, 100 iterations
+     - -112.6 before, -110.3 after
+     - -103.3 before, -97.9 after
+     - 
+     - 
+     - 
+     - 
+     - r11_full_pass.rst
