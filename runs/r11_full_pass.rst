@@ -198,10 +198,10 @@ Sign-off
 --------
 
 ``signoff run signoff/orc.toml -j 12 --record`` on the final database, started as soon as the GDS existed, while the
-views were written. The run had not ended when the session's work was landed, about 55 minutes in: the port budget and
-constraint checks of the shift and capture modes at SS were still running (their timing audits about 35 minutes each,
-one thread), so no verdict, no report.json and no runs/signoff.csv came out of it. The checks that had printed their
-result:
+views were written. Every check ran, in 61 minutes, most of them in the port budget and constraint audits of the shift and capture modes
+(one thread each). The verdict was SIGNOFF FAIL, since signoff/pending was written from this run and did not exist when
+it started. Its figures are in runs/signoff.csv, which ``--record`` wrote (setup slack -0.402 ns, hold slack
+-0.023 ns, power 73.4 mW, 651,045 um of wire, 59,834 timed endpoints). Results:
 
 .. list-table::
    :header-rows: 1
@@ -288,29 +288,29 @@ result:
      - PASS
      - 6 of 6 items passed, 1163 s
    * - clocks
-     - not finished
-     - still running when the session's work was landed
+     - FAIL
+     - 33 of 36 items passed, 3610 s
    * - sdc
-     - not finished
-     - still running when the session's work was landed
+     - PASS
+     - 30 of 30 items passed, 3612 s
    * - constrained
-     - not finished
-     - still running when the session's work was landed
+     - PASS
+     - 26 of 26 items passed, 3610 s
    * - exceptions
-     - not finished
-     - still running when the session's work was landed
+     - PASS
+     - 3 of 3 items passed, 3609 s
    * - levels
-     - not finished
-     - still running when the session's work was landed
+     - N/A
+     - no macro is a hardened block with a gds and no netlist
    * - goals
-     - not finished
-     - still running when the session's work was landed
+     - PASS
+     - 1 of 1 items passed (throughput 2,000)
    * - faults
-     - not finished
-     - still running when the session's work was landed
+     - N/A
+     - no ``[[fault]]`` is listed for this run
    * - record
-     - not finished
-     - still running when the session's work was landed
+     - N/A
+     - 19 figures were written to runs/signoff.csv, not compared
 
 The failed items:
 
@@ -331,6 +331,8 @@ The failed items:
    fail slew/capture/TT: 50 pins over; worst place12623/A 0.3435 ns (at most 0.32), _064571_/B1 0.3409 ns (at most 0.32)
    fail slew/capture/FF: 54 pins over; worst _082094_/B1 0.3583 ns (at most 0.32), _082072_/B1 0.358 ns (at most 0.32)
    fail port_buffers: 4 ports meet logic with no buffer or pad between: egress_valid[0], ring_in_valid, ring_rst_n, scan_in[2]
+   fail slew/func/TT: 104.19 ps (at most 60), ingress_record[68]$_DFF_P_/CLK; 23 of 9460 pins over   [clocks]
+   fail slew/shift/TT and slew/capture/TT: the same 23 clock pins   [clocks]
    fail setup/func/SS: -0.402 ns (at least 0), u_checker.g_queue[0].u_queue.head_record[61]$_DFF_P_/QN to u_checker.g_queue[0].u_queue.slot_padded[133]$_DFF_P_/D; 1893 of 19731 endpoints miss, by 351.9 ns in all
    fail hold/func/SS: -0.011027 ns (at least 0), scan_in[2] to time_now[5]$_SDFF_PN0_/SI; 2 of 19676 endpoints miss, by 0.01169 ns in all
    fail setup/func/TT: -0.052193 ns (at least 0), u_checker.g_queue[0].u_queue.head_record[61]$_DFF_P_/QN to u_checker.g_queue[0].u_queue.slot_padded[133]$_DFF_P_/D; 72 of 19731 endpoints miss, by 1.289 ns in all
@@ -349,6 +351,9 @@ of the table above, a class queue's head record to its read-ahead slot. Hold mis
 inputs, after repair at global route with a 15 ps margin: the routed wires add what the margin did not cover. The slew
 misses (139 pins at SS, worst 381 ps against 320 ps) were not there at global route, where repair left none, so they
 come with the extracted wires; which nets they are on was not read.
+
+The clock slew check misses at TT on 23 of 9,460 clock pins (worst 104 ps against 60 ps, at ``ingress_record[68]``);
+which leaf buffers drive them was not read.
 
 Two misses come from the flow, not the design. The finish stage's ``global_connect`` skipped the 1,063 tree cells,
 which were still kept from repair, so their supply pins are on no net. The grid check fails on them, and the IR check
@@ -391,8 +396,8 @@ Next run
 --------
 
 * Fill, GDS and ``signoff run`` again from r11's routed database with the finish stage's supply fix, so that the grid
-  and IR checks judge the design. Fill took a minute. The sign-off run needs about an hour
-  on twelve cores, most of it in the shift and capture timing audits.
+  and IR checks judge the design. Fill took a minute, the sign-off run 61 minutes on twelve
+  cores.
 * An ``[[allow]]`` entry for the header and status bits that the classifiers do not read, with the reason for each
   field. The ``[[crossing]]`` entries are written (the ring bridge's handshake bits as synchronizers, the held access
   fields and the read data and status as qualified data, both resets): ``signoff run --only crossings`` with them

@@ -17,7 +17,7 @@ columns; the lighter strip at the window band's west edge is the half-density fu
 
 Figures come from the runs named, recorded in `runs/`; commits as given there (this table: up to c76e10a; run r11 used db5a0b4 for the tree and fa6500b from routing on). Nothing is
 signed off yet. The first full pass (r11) took the block through the clock tree, hold repair, routing (clean, 0 router
-markers), fill, GDS and the hand-off views, and a `signoff run` in every mode, not yet ended, shows: setup misses by 402 ps at SS,
+markers), fill, GDS and the hand-off views, and one whole `signoff run` in every mode judged it (SIGNOFF FAIL, run before signoff/pending existed): setup misses by 402 ps at SS,
 hold by 23 ps at FF, and the misses stand in `signoff/pending`.
 
 | Target | Specification | Result | Run |
@@ -45,8 +45,8 @@ Closed:
 - RTL freeze: the RTL is frozen at 7c2601c, the RTL of the first full pass (r11). A later RTL change needs a reason
   from a report, a review or a failing test, named in its run record.
 - Routing to a clean detailed route, fill, GDS and the hand-off views (`make views`: LEF, netlist, SPEF, Liberty at SS
-  and FF, SDC by mode, scan chain file), and a `signoff run` in the three modes on the result (r11), which had not ended
-  when this work was landed (see Open). LVS, DRC, equivalence, the RTL comparison, gate-level simulation of the bench on
+  and FF, SDC by mode, scan chain file), and one whole `signoff run` in the three modes on the result (r11): every
+  check ran, with the misses in `signoff/pending`. LVS, DRC, equivalence, the RTL comparison, gate-level simulation of the bench on
   both netlists (the memory test run included), coverage and mutants pass.
 - Specification, interface, integration notes and review table (`doc/`); the Murphi models of the ordering rules and
   the window pipeline (`make model`, `doc/model.rst`).
@@ -72,9 +72,8 @@ Open:
   the flow, not yet run again), and with it the IR check, which could not run. The `[[allow]]` entry for the header bits that the
   checker does not read is not written yet, so structure fails. Crossings failed for want of `[[crossing]]` entries;
   with the entries now in `signoff/orc.toml` (the ring bridge's handshake as synchronizers, its held fields as
-  qualified data, both resets), `signoff run --only crossings` passes on r11's database. The run had not ended when this work was landed: clocks, sdc, constrained,
-  exceptions, goals, faults, levels and record had printed no result (the shift and capture timing audits at SS were
-  still running), so there is no verdict and no runs/signoff.csv yet.
+  qualified data, both resets), `signoff run --only crossings` passes on r11's database. The clock slew check misses at TT on 23 clock pins (104 ps against 60 ps).
+  sdc, constrained, exceptions and goals pass; the run's figures are in runs/signoff.csv.
 - Routing takes 2 h 49 min of detailed routing after about 25 minutes of global route and repair (r11). Routing now
   starts from the saved global route (`make global-route`, then `make route`).
 - Setup is missed by about 110 ps after the tree with placement parasitics, and by 402 ps with global-route and with
