@@ -344,6 +344,13 @@ merges the three queues' heads in age order. Each cycle it does, in this order o
 * append up to two records to the window while it has room
 * retire the window head on timeout
 
+The head claims are the longest logic of the core, since a claim decides the pops, and the pops decide which records
+the four places hold next. The key compares are therefore made a cycle ahead and registered. Each waiting key (eight
+table entries, the two staged lanes and the two E4 headers) is compared with every record that can be a head of its
+class queue after the next edge (the four places and the two regfile outputs), using the keys and classes that the
+table and E4 will hold then, and the queue's own selects for the next heads pick the results. The claims then start
+from flops. The compare gives exactly the result of comparing the keys with the heads in the cycle of the claim.
+
 The timeout compare reads entries 0 and 1, so a hole at entry 0 does not hold back the record behind it. A record
 that reaches its timeout with more holes below it waits until compaction, two holes a cycle, has brought it to entry 0
 or 1. It is retired no earlier than the cycle in which ``TIME`` minus its time stamp reaches ``TIMEOUT``, and within two
@@ -999,6 +1006,20 @@ RTL freeze
 The RTL is frozen at commit 7c2601c, the RTL of the first full pass to GDS and sign-off (run r11). From the freeze on,
 an RTL change needs a reason from a timing or sign-off report, a review finding or a failing test, and the run record
 that takes it in names that reason. The bench, the reference model and the scripts are not frozen.
+
+Changes since the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+     - Run
+   * - The retire unit's key compares are made a cycle ahead against the next heads' candidates and registered
+       (``orc_head_compare``), with no change at the ports in any cycle
+     - r11's sign-off slack report: setup at SS -402 ps, with 1,893 endpoints and two thirds of the TNS on paths from
+       the class queue heads through the key compare and the claims to the four places of the queues
+     - r13
 
 Mutants, coverage and our own scripts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -58,6 +58,8 @@ module orc_checker
   logic [2:0][1:0] pop;
   logic [2:0][8:0] write_pointer;
   logic [2:0][8:0] head_pointer;
+  logic [2:0][5:0][63:0] next_candidate;
+  logic [2:0][1:0][5:0] next_select;
   logic [2:0][1:0] overflow;
 
   for (genvar q = 0; q < 3; q++) begin : g_queue
@@ -81,6 +83,8 @@ module orc_checker
       .empty(queue_empty[q]),
       .write_pointer(write_pointer[q]),
       .head_pointer(head_pointer[q]),
+      .next_candidate(next_candidate[q]),
+      .next_select(next_select[q]),
       .bist_select(bist_select),
       .bist_write_enable(bist_write_enable),
       .bist_read_enable(bist_read_enable),
@@ -100,17 +104,20 @@ module orc_checker
   logic [1:0][63:0] append_record;
   logic [1:0] append_keep;
   logic [7:0] entry_valid;
-  logic [7:0][KEY_WIDTH-1:0] entry_key;
+  logic [7:0][KEY_WIDTH-1:0] entry_next_key;
+  logic [7:0][2:0] entry_next_class;
   logic [7:0][2:0] entry_class;
   logic [7:0][1:0] entry_staged;
-  logic [1:0][KEY_WIDTH-1:0] staged_key;
+  logic [1:0][KEY_WIDTH-1:0] staged_next_key;
+  logic [1:0][2:0] staged_next_class;
   logic [1:0][2:0] staged_class;
   logic [7:0] entry_first_ok;
   logic [7:0] entry_second_ok;
   logic [7:0][7:0] entry_before;
   logic [7:0] entry_taken;
   logic [1:0] waiting_valid;
-  logic [1:0][KEY_WIDTH-1:0] waiting_key;
+  logic [1:0][KEY_WIDTH-1:0] waiting_next_key;
+  logic [1:0][2:0] waiting_next_class;
   logic [1:0][2:0] waiting_class;
   logic [1:0] waiting_taken;
   logic queued_unknown;
@@ -125,22 +132,27 @@ module orc_checker
     .head_valid(head_valid),
     .head_record(head_record),
     .queue_empty(queue_empty),
+    .next_candidate(next_candidate),
+    .next_select(next_select),
     .pop(pop),
     .append_room(append_room),
     .append_valid(append_valid),
     .append_record(append_record),
     .entry_valid(entry_valid),
-    .entry_key(entry_key),
     .entry_class(entry_class),
     .entry_staged(entry_staged),
-    .staged_key(staged_key),
     .staged_class(staged_class),
     .entry_first_ok(entry_first_ok),
     .entry_second_ok(entry_second_ok),
     .entry_before(entry_before),
     .entry_taken(entry_taken),
     .waiting_valid(waiting_valid),
-    .waiting_key(waiting_key),
+    .entry_next_key(entry_next_key),
+    .entry_next_class(entry_next_class),
+    .staged_next_key(staged_next_key),
+    .staged_next_class(staged_next_class),
+    .waiting_next_key(waiting_next_key),
+    .waiting_next_class(waiting_next_class),
     .waiting_class(waiting_class),
     .waiting_taken(waiting_taken),
     .queued_unknown(queued_unknown),
@@ -224,7 +236,8 @@ module orc_checker
     .append_record(append_record),
     .append_keep(append_keep),
     .waiting_valid(waiting_valid),
-    .waiting_key(waiting_key),
+    .waiting_next_key(waiting_next_key),
+    .waiting_next_class(waiting_next_class),
     .waiting_class(waiting_class),
     .waiting_taken(waiting_taken),
     .queued_unknown(queued_unknown),
@@ -262,10 +275,12 @@ module orc_checker
     .head_pointer(head_pointer),
     .pop(pop),
     .entry_valid(entry_valid),
-    .entry_key(entry_key),
+    .entry_next_key(entry_next_key),
+    .entry_next_class(entry_next_class),
     .entry_class(entry_class),
     .entry_staged(entry_staged),
-    .staged_key(staged_key),
+    .staged_next_key(staged_next_key),
+    .staged_next_class(staged_next_class),
     .staged_class(staged_class),
     .entry_first_ok(entry_first_ok),
     .entry_second_ok(entry_second_ok),

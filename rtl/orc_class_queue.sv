@@ -16,6 +16,8 @@ module orc_class_queue (
   output logic empty,
   output logic [8:0] write_pointer,
   output logic [8:0] head_pointer,
+  output logic [5:0][63:0] next_candidate,      // slots 0 to 3, even and odd read data
+  output logic [1:0][5:0] next_select,          // one-hot: the candidate each head takes
 
   // memory test
   input  logic bist_select,
@@ -198,6 +200,24 @@ module orc_class_queue (
   assign take_even = read_parity ? take_second : take_first;
   assign take_odd = read_parity ? take_first : take_second;
   assign drop = |(pop_is & drop_for_pop);
+
+  // NEXT HEADS
+  // The same selects as the slot update, for the retire unit's key compares a
+  // cycle ahead.
+  assign next_candidate = {odd_read_data, even_read_data, slot_record};
+
+  for (genvar i = 0; i < 2; i++) begin : g_next_head
+    for (genvar j = 0; j < SLOTS; j++) begin : g_slot
+      if (j >= i && j <= i + 2) begin : g_source
+        assign next_select[i][j] = pop_is[j-i] & keep_for_pop[j-i][i];
+      end else begin : g_none
+        assign next_select[i][j] = 1'b0;
+      end
+    end
+
+    assign next_select[i][SLOTS] = take_even[i];
+    assign next_select[i][SLOTS+1] = take_odd[i];
+  end
 
   for (genvar i = 0; i < SLOTS; i++) begin : g_next
     assign slot_next[i] = ({64{pop_is[0] & keep_for_pop[0][i]}} & slot_padded[i])

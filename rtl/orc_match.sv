@@ -35,8 +35,9 @@ module orc_match
 
   // E4 headers without a match, offered to the queue heads
   output logic [1:0] waiting_valid,
-  output logic [1:0][KEY_WIDTH-1:0] waiting_key,
   output logic [1:0][2:0] waiting_class,        // one-hot: posted, non-posted, completion
+  output logic [1:0][KEY_WIDTH-1:0] waiting_next_key,   // the E3 headers, waiting after the next edge
+  output logic [1:0][2:0] waiting_next_class,
   input  logic [1:0] waiting_taken,
 
   // oldest queued record
@@ -304,7 +305,10 @@ module orc_match
     assign class_code = e3_record[l][CLASS_MSB:CLASS_LSB];
     assign e3_class[l] = {class_code == CLASS_COMPLETION, class_code == CLASS_NON_POSTED,
                           class_code == CLASS_POSTED};
+    assign waiting_next_key[l] = e3_record[l][KEY_WIDTH-1:0];
   end
+
+  assign waiting_next_class = e3_class;
 
   always_ff @(posedge clk) begin
     if (clear_state) begin
@@ -335,7 +339,6 @@ module orc_match
 
   for (genvar l = 0; l < 2; l++) begin : g_disposition
     assign waiting_valid[l] = e4_waiting[l] & ~(|e4_take[l]);
-    assign waiting_key[l] = e4_record[l][KEY_WIDTH-1:0];
     assign waiting_class[l] = e4_class[l];
     assign unresolved[l] = waiting_valid[l] & ~waiting_taken[l];
 

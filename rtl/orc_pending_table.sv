@@ -16,11 +16,13 @@ module orc_pending_table
   input  logic [2:0][8:0] head_pointer,
   input  logic [2:0][1:0] pop,            // heads taken this cycle
   output logic [7:0] entry_valid,
-  output logic [7:0][KEY_WIDTH-1:0] entry_key,
   output logic [7:0][2:0] entry_class,   // one-hot: posted, non-posted, completion, as stored
   output logic [7:0][1:0] entry_staged,  // bit l: the header is still in staging lane l
-  output logic [1:0][KEY_WIDTH-1:0] staged_key,
   output logic [1:0][2:0] staged_class,
+  output logic [7:0][KEY_WIDTH-1:0] entry_next_key,   // key and class of each entry after the next edge
+  output logic [7:0][2:0] entry_next_class,
+  output logic [1:0][KEY_WIDTH-1:0] staged_next_key,
+  output logic [1:0][2:0] staged_next_class,
   output logic [7:0] entry_first_ok,     // the first queue head is older than the header
   output logic [7:0] entry_second_ok,    // the second queue head is older too
   output logic [7:0][7:0] entry_before,  // bit f: entry f holds an older header
@@ -105,8 +107,10 @@ module orc_pending_table
   assign entry_staged = staged;
 
   for (genvar l = 0; l < 2; l++) begin : g_staged_key
-    assign staged_key[l] = staged_record[l][KEY_WIDTH-1:0];
+    assign staged_next_key[l] = write_record[l][KEY_WIDTH-1:0];
   end
+
+  assign staged_next_class = write_class;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_record
     always_ff @(posedge clk) begin
@@ -127,7 +131,8 @@ module orc_pending_table
     assign header_class[e] = ({3{held[e]}} & entry_class[e])
                            | ({3{staged[e][0]}} & staged_class[0])
                            | ({3{staged[e][1]}} & staged_class[1]);
-    assign entry_key[e] = stored_record[e][KEY_WIDTH-1:0];
+    assign entry_next_key[e] = entry_record[e][KEY_WIDTH-1:0];
+    assign entry_next_class[e] = header_class[e];
 
     always_ff @(posedge clk) begin
       if (!held[e]) begin

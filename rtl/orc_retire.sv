@@ -10,6 +10,8 @@ module orc_retire
   input  logic [2:0][1:0] head_valid,
   input  logic [2:0][1:0][63:0] head_record,
   input  logic [2:0] queue_empty,
+  input  logic [2:0][5:0][63:0] next_candidate,
+  input  logic [2:0][1:0][5:0] next_select,
   output logic [2:0][1:0] pop,
 
   // window
@@ -19,19 +21,22 @@ module orc_retire
 
   // waiting headers: pending-match table entries, then the two E4 headers
   input  logic [7:0] entry_valid,
-  input  logic [7:0][KEY_WIDTH-1:0] entry_key,
   input  logic [7:0][2:0] entry_class,          // one-hot: posted, non-posted, completion, as stored
   input  logic [7:0][1:0] entry_staged,         // bit l: the header is still in staging lane l
-  input  logic [1:0][KEY_WIDTH-1:0] staged_key,
   input  logic [1:0][2:0] staged_class,
   input  logic [7:0] entry_first_ok,
   input  logic [7:0] entry_second_ok,
   input  logic [7:0][7:0] entry_before,
   output logic [7:0] entry_taken,
   input  logic [1:0] waiting_valid,
-  input  logic [1:0][KEY_WIDTH-1:0] waiting_key,
   input  logic [1:0][2:0] waiting_class,
   output logic [1:0] waiting_taken,
+  input  logic [7:0][KEY_WIDTH-1:0] entry_next_key,
+  input  logic [7:0][2:0] entry_next_class,
+  input  logic [1:0][KEY_WIDTH-1:0] staged_next_key,
+  input  logic [1:0][2:0] staged_next_class,
+  input  logic [1:0][KEY_WIDTH-1:0] waiting_next_key,
+  input  logic [1:0][2:0] waiting_next_class,
 
   // oldest queued record
   output logic queued_unknown,
@@ -80,33 +85,43 @@ module orc_retire
   endfunction
 
   // KEY COMPARES
-  // Each key is compared only with the two heads of its own class queue, selected
-  // by a one-hot class from flops. A table entry written at the last edge still
-  // has its record in the table's staging register, so both staged keys are
-  // compared as well and such an entry takes the result of its lane.
+  // Each key is compared only with the two heads of its own class queue. The
+  // compares are made a cycle ahead, from the keys and classes that the table and
+  // E4 will hold and the records that the heads will hold after the next edge, so
+  // that only registered results reach the claims. A table entry written at the
+  // last edge still has its record in the table's staging register, so both
+  // staged keys are compared as well and such an entry takes the result of its
+  // lane.
   localparam int KEYS = 12;
 
-  logic [KEYS-1:0][KEY_WIDTH-1:0] compare_key;   // table entries, staged, E4 headers
+  logic [KEYS-1:0][KEY_WIDTH-1:0] next_key;      // table entries, staged, E4 headers
+  logic [KEYS-1:0][2:0] next_class;
   logic [KEYS-1:0][2:0] compare_class;
+  logic [KEYS-1:0][1:0] key_equal;
   logic [KEYS-1:0][1:0] head_equal;
 
-  assign compare_key = {waiting_key, staged_key, entry_key};
+  assign next_key = {waiting_next_key, staged_next_key, entry_next_key};
+  assign next_class = {waiting_next_class, staged_next_class, entry_next_class};
   assign compare_class = {waiting_class, staged_class, entry_class};
+
+  orc_head_compare #(
+    .KEYS(KEYS)
+  ) u_head_compare (
+    .clk(clk),
+    .next_candidate(next_candidate),
+    .next_select(next_select),
+    .next_key(next_key),
+    .next_class(next_class),
+    .key_equal(key_equal)
+  );
 
   for (genvar k = 0; k < KEYS; k++) begin : g_compare
     logic [1:0] own_valid;
-    logic [1:0][REQUESTER_MSB:0] own_key;
 
     assign own_valid = ({2{compare_class[k][0]}} & head_valid[0])
                      | ({2{compare_class[k][1]}} & head_valid[1])
                      | ({2{compare_class[k][2]}} & head_valid[2]);
-
-    for (genvar h = 0; h < 2; h++) begin : g_head
-      assign own_key[h] = ({(REQUESTER_MSB+1){compare_class[k][0]}} & head_record[0][h][REQUESTER_MSB:0])
-                        | ({(REQUESTER_MSB+1){compare_class[k][1]}} & head_record[1][h][REQUESTER_MSB:0])
-                        | ({(REQUESTER_MSB+1){compare_class[k][2]}} & head_record[2][h][REQUESTER_MSB:0]);
-      assign head_equal[k][h] = own_valid[h] & (own_key[h] == compare_key[k][REQUESTER_MSB:0]);
-    end
+    assign head_equal[k] = own_valid & key_equal[k];
   end
 
   logic [WAITERS-1:0][1:0] waiter_equal;
