@@ -198,7 +198,7 @@ proc replace_scan_flops {} {
 # Runs after global placement, so that each chain follows the placed flops.
 proc stitch_scan_chains {} {
   global scan_groups root_gates chains_per_group buffer_cell build_dir block_name
-  global group_of first_stage unscanned
+  global group_of ring_domain first_stage unscanned
   set scan_block [ord::get_db_block]
   set scan_db [ord::get_db]
 
@@ -232,15 +232,38 @@ proc stitch_scan_chains {} {
       }
       set cells [lsort -integer -index 1 [lsort -integer -index 2 $cells]]
       set order [lmap item $cells {lindex $item 0}]
+
+      # The scan ports are timed on core_clk in functional mode, so a chain starts
+      # and ends on a core flop where it has one: a ring flop there would make a
+      # port path across the crossing's bound.
+      set core_flops {}
+      foreach name $order {
+        if {!$ring_domain($name)} {
+          lappend core_flops $name
+        }
+      }
+      if {[llength $core_flops]} {
+        set index [lsearch -exact $order [lindex $core_flops 0]]
+        set order [concat [list [lindex $order $index]] [lreplace $order $index $index]]
+      }
+      set end_index -1
       for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-        if {!$first_stage([lindex $order $index])} {
+        set name [lindex $order $index]
+        if {$first_stage($name)} {
+          continue
+        }
+        if {$end_index < 0} {
+          set end_index $index
+        }
+        if {!$ring_domain($name) && $index > 0} {
+          set end_index $index
           break
         }
       }
-      if {$index < 0} {
+      if {$end_index < 0} {
         error "Chain of group $group, slice $slice, holds only synchronizer first stages."
       }
-      set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+      set order [concat [lreplace $order $end_index $end_index] [list [lindex $order $end_index]]]
       lappend chains [list $group $order]
     }
   }

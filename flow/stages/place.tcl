@@ -27,6 +27,11 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 repair_tie_fanout -separation 0.5 $tie_low_cell/$tie_low_port
 repair_tie_fanout -separation 0.5 $tie_high_cell/$tie_high_port
 
+# PORT BUFFERS
+# Sign-off wants a buffer at every switching port, and the scan inputs reach
+# their chains' first flops only now.
+buffer_ports -inputs
+
 # TIMING REPAIR
 estimate_parasitics -placement
 repair_design
