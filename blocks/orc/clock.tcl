@@ -48,7 +48,8 @@ proc box_centre {box} {
 # The root gates are the clock gates on the clock port's own net. They are set
 # side by side in the row at the core's centre, inside the fence that the
 # floorplan keeps for them, with the placement padding between them, and fixed.
-# Only tap cells can stand there, and the row is searched eastward past them.
+# The row is searched eastward past fixed cells (taps) only. Movable cells there,
+# such as the tie cells of the gates' test enables, are legalized with the tree.
 set root_cells {}
 foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
   if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
@@ -84,12 +85,17 @@ while {$blocked} {
   set blocked 0
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
-    if {[lsearch -exact $root_cells $inst] < 0 && [$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin]
+    if {[lsearch -exact $root_cells $inst] < 0 && [$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}
+        && [$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin]
         && [$box xMin] < $x0 + $span + $padding && [$box xMax] > $x0 - $padding} {
       set x0 [expr {[$box xMax] + $padding}]
       set blocked 1
     }
   }
+}
+set dbu [$block getDbUnitsPerMicron]
+if {$x0 + $span > [$row_box xMax] || abs($x0 + $span / 2 - $centre_x) > 10 * $dbu} {
+  error "The root gates would start at x = [expr {double($x0) / $dbu}] um, over 10 um from the core's centre."
 }
 set x $x0
 foreach inst $root_cells {
