@@ -147,3 +147,23 @@ hold at the fast corner. Area is standard-cell area from the stage's database, o
      - 
      - 
      - r11_full_pass.rst
+   * - r11b
+     - fe5861b (finish), ec0ca99 (sign-off configuration), RTL of 7c2601c
+     - fill, GDS, views and a whole ``signoff run`` again on r11's routed database (SIGNOFF OPEN, every miss pending)
+     - -402 (routed, extracted)
+     - -351.9
+     - -23.1 (FF)
+     - 0
+     - 0; ``signoff`` drc passes
+     - 71,114
+     - r11b_signoff_rerun.rst
+   * - r13
+     - 9647430 (RTL), a296bd5, e92bb56
+     - global route and its repair (head claims from registered compares)
+     - -9.1 (placed), -86.6 (tree and hold repair), -276.8 (global route, repaired)
+     - -0.05 (placed), -50.3 (tree), -214.0 (global route, repaired)
+     - -43.0 (global route, repaired, FF)
+     - 0
+     - 
+     - 72,121
+     - r13_head_compare.rst
