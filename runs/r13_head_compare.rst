@@ -69,6 +69,41 @@ and the gap between placement and global route (-9 to -277 ps) is the larger pro
 Reading the paths
 -----------------
 
+On the repaired global route (``5_1_global``, read again with its own estimate), 1,589 endpoints fail at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Count
+     - Worst (ps)
+     - TNS (ns)
+   * - The queues' four places
+     - 840
+     - -276.8
+     - -155.9
+   * - Append records
+     - 128
+     - -253.6
+     - -21.1
+   * - Result records (h and j)
+     - 225
+     - -105.0
+     - -13.9
+   * - Oldest queued time
+     - 32
+     - -240.6
+     - -5.7
+   * - The new compare registers (``key_equal``)
+     - 24
+     - -244.1
+     - -5.4
+   * - Violation port data, verdict merge
+     - 206
+     - -66.4
+     - -7.1
+
+
 A probe on the tree database before hold repair (global route and its parasitics, no repair) gave -372.8 ps. Of its
 1,466 failing endpoints, 840 are again the queues' places (-174.9 ns) and 128 the append records (-26.9 ns). The worst
 path now runs from a head record through the age compare (``older``, about 0.57 ns with its wires) to the merge
