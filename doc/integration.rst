@@ -5,25 +5,27 @@ Integration notes
 its own pins. These notes give what the chip must provide around it. Behaviour at the ports and registers is in the
 Interface document, and the reasons behind the figures are in the Specification.
 
-Placement and bumps
--------------------
+Outline and bumps
+-----------------
 
-The block is placed R0. Supply enters from the chip's bump lattice at 50 um pitch on M9, with VDD and VSS alternating
-along rows and columns (a checkerboard).
+The block is placed R0. Its die is 211.68 x 134.19 um and holds a fixed core of 207.36 x 129.87 um, 2.16 um in from
+every die edge. The hand-off LEF has its origin at the die's south-west corner, so the core's south-west corner lies at
+(2.16, 2.16) in the LEF.
 
-* The block must sit so that chip bump centres fall at 10 um plus multiples of 50 um from the block core's south-west
-  corner, in both axes.
-* The bump at (10, 10) from that corner carries VDD. The bump in column i and row j carries VDD when i + j is even.
-* Over the estimated core of 191.6 x 119.9 um this places four columns and three rows, twelve bumps, six on each rail.
-  The first synthesis can change the core size, and the floorplan run then gives the final count.
-* The block's supply pins in the LEF are its M9 straps under the bump lands. A land is a 25 x 25 um square centred on
-  its bump. The lands of the west column and of the south and north rows reach up to 2.6 um beyond the core, and
-  only the part inside it feeds the block.
-* The hand-off LEF's origin is the block's die corner. The offset from there to the core corner is set by the
-  floorplan script and is given with the LEF.
+Supply enters from the chip's bump lattice at 50 um pitch on M9, with VDD and VSS alternating along rows and columns.
 
-The chip routes nothing over the block on M1 to M9. Signals inside the block use M1 to M7, and M8 and M9 are its power
-grid.
+* Bump centres must fall at 10 um plus multiples of 50 um from the core's south-west corner in both axes, which is
+  12.16 um plus multiples of 50 um in the LEF's coordinates.
+* The bump in column i and row j carries VDD when i + j is even, so the bump at (10, 10) from the core corner is a VDD
+  bump.
+* Four columns (x = 10, 60, 110, 160 um) and three rows (y = 10, 60, 110 um) land on the core, twelve bumps, six on
+  each rail.
+* The package must give every bump a land of at least 16 x 16 um, centred on the bump and joined to the block's M9
+  straps over that whole square. The block's IR analysis feeds each bump through the straps under such a land, and
+  its drop figures hold only with it. Every land lies wholly inside the core.
+
+The block's supply pins in the LEF are its M9 straps, VDD and VSS interleaved. Signals inside the block are routed on
+M2 to M7, and M8 and M9 carry its power grid, so the chip routes nothing over the block.
 
 Pins
 ----
