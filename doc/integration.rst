@@ -50,59 +50,110 @@ Pins
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``scan_phase``
      - 35
 
-The east pins lie in the stretch of the east edge south of the log macros, the lower 35.9 um of the estimated core.
-The taps come from the capture front-end on the west side, and the violation stream and the ring leave to the east.
+* On the west edge ``clk`` and ``rst_n`` sit at mid-height, the ingress tap on the north half and the egress tap on
+  the south half.
+* The east pins lie in the lowest 45 um of the east edge, below the trace and log columns, where M4 is free. The
+  violation stream takes the upper part of that stretch and the ring the lower part.
+* The south pins are spread along the south edge.
 
-The block's budgets at its ports assume the chip's side takes the rest of each period:
+Every pin keeps 2 um clear of the die corners. The LEF gives the exact positions.
+
+Clocks
+------
+
+* ``clk`` enters at the west edge and carries the 1.0 GHz core clock. In test mode the same pin carries a 400 MHz test
+  clock (2.5 ns), which reaches the core clock root unchanged. The chip must supply either clock at this pin and switch
+  between them only while both are stopped.
+* ``ring_clk`` enters at the east edge, 100 MHz and asynchronous to ``clk``. The chip need not relate the two.
+* In test mode the block divides the test clock into four group clocks of 100 MHz. The first rising edge of ``clk``
+  after ``test_mode`` rises clocks group 0, the next group 1, and so on, so group N is clocked 2.5N ns after group 0
+  in every 10 ns period. The ring domain is clocked with group 3 through its clock mux, and ``ring_clk`` is not used.
+* ``scan_phase`` leaves a register on group 0's clock. It toggles at every group 0 edge in test mode, so a tester can
+  find group 0 at a port, and it is low in functional mode.
+* ``test_mode`` is static. It changes only while both ``clk`` and ``ring_clk`` are stopped, because the ring's clock
+  mux has no glitch protection.
+
+The port budgets below are counted from the clock edge at the block's registers, taken at the register nearest the
+mean insertion delay, which each mode's SDC view names. The chip therefore balances its clock against the block's
+insertion delay, which the clock report of the final database gives for each group at SS and FF. r16's tree, before
+routing, has a mean insertion delay of 424 ps at SS and 260 ps at FF.
+
+Resets
+------
+
+Each domain has its own active-low reset, ``rst_n`` for the core and ``ring_rst_n`` for the ring. Either may be
+asserted and released at any time, for any length and with no relation to a clock. Each is synchronized inside the
+block, and the logic takes it at clock edges.
+
+* ``rst_n`` alone returns every core register and counter to its reset value, restarts ``TIME`` at 0 and empties the
+  checker. Tap headers are ignored and ``violation_valid`` goes low. The ring node keeps forwarding frames, ``RING_ID``
+  shows the core in reset, and accesses to core registers are answered with status 01.
+* ``ring_rst_n`` alone clears the ring node and the ring side of the crossing. ``ring_out_valid`` goes low and frames
+  at ``ring_in`` are lost. The core registers, the counters and the checking of traffic are not touched.
+* An access in flight on the ring at either reset is done once or not at all, and its response may be lost. Ring
+  software must read back before it reissues a write.
+
+What the chip must provide:
+
+* A glitch-free level on each reset pin. The block bounds its own path from the pin to the synchronizers to 1 ns, and
+  neither edge needs timing against the clocks.
+* The domain's clock running, since the reset acts only at its edges. ``violation_valid`` and ``ring_out_valid`` go
+  low at the first edge of their own clock after assertion, not at once, and the domain leaves reset at the second or
+  third edge of its clock after release.
+* Both resets at power-up and after test mode, with ``ring_rst_n`` asserted before ``rst_n`` is released (asserting
+  both together is enough). At those times every flop, ring domain included, holds arbitrary data, and a core reset
+  alone could let the ring node pass a leftover request into the core as a register access.
+* ``violation_*`` and ``ring_out_*`` hold arbitrary data during test mode and until that reset has taken effect. The
+  violation stream's receiver and the next ring node must ignore them, or be held in reset, until then.
+
+In functional use the two resets need no order between them.
+
+Port timing
+-----------
+
+The figures are the time that the chip takes outside the block, counted from the clock edge (see Clocks). An input
+arrives between the minimum and the maximum after the edge. For an output the chip needs the maximum ahead of the next
+edge and no hold time. Every port is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF in every mode.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Clock
-     - Budget outside the block
-   * - ``ingress_*``, ``egress_*``
-     - ``core_clk``
-     - 400 ps input delay
-   * - ``violation_*``
-     - ``core_clk``
-     - 500 ps input and output delay
-   * - ``ring_in_*``, ``ring_out_*``
-     - ``ring_clk``
-     - 4.5 ns input and output delay
-   * - ``scan_*``
-     - each group's clock
-     - 4 ns input and output delay
+     - func
+     - shift
+     - capture
+   * - ``ingress_*``, ``egress_*`` (in)
+     - 0 to 400 ps, ``core_clk``
+     - 0 to 4.0 ns, ``test_clk_g0``
+     - 0 to 4.0 ns, ``test_clk_g0``
+   * - ``violation_ready`` (in), ``violation_valid``, ``violation_data`` (out)
+     - 0 to 500 ps, ``core_clk``
+     - 0 to 4.0 ns, ``test_clk_g3``
+     - 0 to 4.0 ns, ``test_clk_g3``
+   * - ``ring_in_*`` (in), ``ring_out_*`` (out)
+     - 0 to 4.5 ns, ``ring_clk``
+     - 0 to 4.0 ns, ``test_clk_g3``
+     - 0 to 4.0 ns, ``test_clk_g3``
+   * - ``scan_in[4N+3:4N]`` (in), ``scan_out[4N+3:4N]`` (out)
+     - 0 to 500 ps, ``core_clk``
+     - 0 to 4.0 ns, ``test_clk_gN``
+     - 0 to 4.0 ns, ``test_clk_gN``
+   * - ``scan_phase`` (out)
+     - 0 to 500 ps, ``core_clk``
+     - 0 to 4.0 ns, ``test_clk_g0``
+     - 0 to 4.0 ns, ``test_clk_g0``
+   * - ``rst_n``, ``ring_rst_n`` (in)
+     - at most 1 ns to the synchronizers, hold not timed
+     - as func
+     - as func
+   * - ``test_mode``, ``scan_en`` (in)
+     - held at 0, 0
+     - held at 1, 1
+     - held at 1, 0
 
-Every port is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF in the block's constraints.
-
-Clocks
-------
-
-* ``clk`` enters at the west edge and carries the 1.0 GHz core clock. In test mode the same pin carries the 400 MHz
-  test clock, which reaches the core clock root unchanged. The chip must supply either clock at this pin and switch
-  between them only while both are stopped.
-* ``ring_clk`` enters at the east edge, 100 MHz and asynchronous to ``clk``. The chip need not relate the two.
-* In test mode the block divides the test clock into four groups of 100 MHz. Group N is clocked 2.5N ns after group 0,
-  so the shift current of the block is spread over four windows of 2.5 ns. The ring domain is clocked with group 3,
-  and ``ring_clk`` is not used.
-* ``test_mode`` is static. It changes only while ``clk`` and ``ring_clk`` are stopped.
-
-The clock tree run gives the insertion delay from ``clk`` to the core's registers, for each group and for the whole
-tree. The chip balances its own clock against that figure.
-
-Resets
-------
-
-* ``rst_n`` resets the core and ``ring_rst_n`` the ring domain. Both are active low, may be asserted at any time and
-  for any length, and are released inside the block in step with their own clocks.
-* The two resets need no order between them. An access in flight on the ring at either reset is done once or not at
-  all, and its response may be lost, so ring software must read back before it reissues a write.
-* While the core is in reset the block ignores tap headers and holds ``violation_valid`` low, and core register
-  accesses return status 01.
-* In test mode both resets are held high during shift and capture. The reset synchronizer flops are not on chains.
-* After test mode the core must be reset before functional use, because the scan test leaves every flop in an
-  arbitrary state.
+The scan ports carry nothing in func, but their chains start and end on core registers, so they keep the violation
+stream's budget there. In shift and capture the tester drives and strobes the functional ports with the scan ports'
+timing, against the group that holds their registers.
 
 Test
 ----
