@@ -155,37 +155,70 @@ The scan ports carry nothing in func, but their chains start and end on core reg
 stream's budget there. In shift and capture the tester drives and strobes the functional ports with the scan ports'
 timing, against the group that holds their registers.
 
-Test
-----
+Test mode
+---------
 
-* 16 chains, four for each group, on ``scan_in[15:0]`` and ``scan_out[15:0]``. Chain N belongs to group N / 4.
-* Group 0 holds the always-on and ``g0`` flops, group 1 the ``g1`` flops, group 2 the ``g2`` flops and group 3 the
-  ``g3`` flops and the ring domain.
-* The first rising edge of ``clk`` after ``test_mode`` rises clocks group 0. ``scan_phase`` toggles at every group 0
-  edge in test mode and is low otherwise, so the tester can align to group 0 at a port.
-* Chain N's ``scan_in`` and ``scan_out`` are timed against its own group's clock.
-* ``scan_en`` may change only while ``clk`` is stopped.
-* Capture pulses each group once per 10 ns, as in shift.
+The block has 16 scan chains, four for each group, on ``scan_in[15:0]`` and ``scan_out[15:0]``. Chain N belongs to
+group N / 4. Group 0 holds the always-on and ``g0`` flops, groups 1 and 2 the ``g1`` and ``g2`` flops, and group 3 the
+``g3`` flops and the ring domain. Every flop is on a chain except the phase counter, the ``scan_phase`` flop and the
+reset synchronizers.
 
-The chain and group definitions file lists every chain with its group, its ports and its flops in shift order. The
-scan insertion run gives the chain lengths.
+A tester runs a test as follows:
+
+#. Stop ``clk`` and ``ring_clk``, raise ``test_mode`` and set ``scan_en`` high. Hold ``rst_n`` and ``ring_rst_n``
+   high for the whole test.
+#. Start the 400 MHz test clock at ``clk``. The first rising edge clocks group 0, and ``scan_phase`` toggles at every
+   group 0 edge from then on.
+#. Shift. Each chain moves one bit per 10 ns on its own group's edge. Drive ``scan_in`` and strobe ``scan_out`` of
+   chain N against group N / 4 with the budgets above.
+#. Stop ``clk``, set ``scan_en`` low and start ``clk`` again to capture. Capture pulses each group once per 10 ns, as
+   in shift.
+#. Stop ``clk``, set ``scan_en`` high and start ``clk`` again to unload, and load the next pattern at the same time.
+#. To leave, stop ``clk``, set ``scan_en`` low and drop ``test_mode``, then start the functional clocks and reset
+   both domains as given in Resets before functional use.
+
+``scan_en`` changes only while ``clk`` is stopped. With ``scan_en`` low in test mode the ring node still forwards
+frames and serves accesses, core registers included, clocked with group 3.
+
+The chain and group definitions, a hand-off view, list every chain with its group, its ports and its flops in shift
+order, and the cells left off the chains with the reason. Every scan cell drives the chain from its inverting output,
+so a bit is inverted once at each cell it passes. The scan insertion of the final database gives the chain lengths.
+The macros are not on chains, and the memory test covers them (Interface, Memory test).
 
 Power and IR
 ------------
 
-Static drops add across levels, so the chip budget for IR drop is shared out. This block takes 3% of the supply per
-rail at 1.25 times its heaviest-case power, which is 2.4% at that power, measured from the M9 straps under the bump
-lands down to the cell rails. The package, the bumps and any chip wiring above the lands must fit in the rest of the
-chip's budget. In shift the block takes 3% per rail with its heaviest group's shift energy spent within that group's
-2.5 ns window.
+Static drops add across levels, so the chip's IR budget is shared out. The block takes 3% of the supply per rail at
+1.25 times its heaviest-case power, which is 2.4% at that power, from its M9 straps under the bump lands down to the
+cell rails. At the typical corner, 0.70 V, 2.4% is 16.8 mV. The package, the bumps and any chip wiring above the lands
+must fit in the rest of the chip's budget. In shift the block takes 3% per rail, with its heaviest group's shift
+energy spent within that group's 2.5 ns window.
 
-The power check of the first full run gives the heaviest-case power, and the IR reports give the drop for each mode.
-Macro timing and power rest on typical-only abstract views, so those figures are estimates.
+The IR reports of the final database, one for func and one for shift, give the block's measured drop. No run of the
+current design has been routed yet. The figures on record all rest on the macros' typical-only models, so each is an
+estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Mode
+     - Drop per rail
+   * - r11b, routed, sign-off IR check at 73.4 mW
+     - func
+     - 1.16% VDD, 1.33% VSS
+   * - r11b, routed, group 0 at 13.1 mW in its window
+     - shift
+     - 2.19% VDD, 1.84% VSS
+   * - r15, placed, the workload's simulated activity at 41.1 mW
+     - func
+     - 2.64% VDD, 2.13% VSS, over the 2.4% limit
 
 Hand-off views
 --------------
 
-The Makefile builds every view below from the final routed database of a clean checkout.
+``make views`` builds every view below from the final routed database (``6_final``), the GDS through the finish stage
+that it depends on. The IR reports come from ``make final-checks`` on the same database.
 
 .. list-table::
    :header-rows: 1
@@ -195,16 +228,16 @@ The Makefile builds every view below from the final routed database of a clean c
    * - GDS
      - The routed block with fill.
    * - LEF
-     - Abstract with pins, obstructions on M1 to M7 and the M9 supply pins under the bump lands.
+     - Abstract with the signal pins, the M9 supply pins and obstructions over the layers in use.
    * - Liberty
-     - Timing model of the block at the slow and fast corners.
+     - Timing model of the block at SS and at FF, from the functional constraints.
    * - Netlist
-     - Verilog netlist with the scan flops and chains.
+     - Verilog netlist with the scan flops and chains, without fill and tap cells.
    * - SPEF
-     - Extracted parasitics at the slow and fast corners.
+     - Parasitics extracted once from the final database, which the timing views read at both corners.
    * - SDC
-     - One file per mode: ``func``, ``shift`` and ``capture``.
+     - One file per mode (``func``, ``shift``, ``capture``), naming the reference registers of the port budgets.
+   * - Chain and group definitions
+     - Every chain with its group, ports and flops in shift order, and the cells left off the chains.
    * - IR reports
      - Static drop per rail in func and in shift.
-   * - Scan
-     - Chain and group definitions.
