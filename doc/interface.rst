@@ -108,7 +108,7 @@ Ports
      - 1
      - group clocks
      - south
-     - Shift enable. ``test_clk`` must be stopped while it changes.
+     - Shift enable. ``clk`` must be stopped while it changes.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 16, 16
@@ -120,7 +120,7 @@ Ports
      - 1
      - ``test_clk_g0``
      - south
-     - Toggles at every group 0 edge in test mode, low in functional mode.
+     - Toggles at every group 0 edge in test mode. Returns low at the first group 0 edge in functional mode.
 
 All inputs are sampled on the rising edge of their clock and all outputs change after it. Every clocked output leaves a
 register.
@@ -265,17 +265,18 @@ P[11:0] ^ P[23:12] ^ P[35:24] ^ P[47:36] ^ {2'b00, P[57:48]}, where T is the tag
 (T[9] = tag[0]). The reversal keeps a tag that counts up in step with the address (64 B writes with tags 0, 1, 2 and
 so on) from cancelling the address bits that it would otherwise fall on.
 
-For a read that starts on a piece boundary, the completion sum keeps the eight pieces of a 4 KB read at 512 B apart,
-and any seven consecutive pieces at 64, 128 and 256 B. A first piece shorter than the piece size (a read that starts
-off the boundary) can share its key with a later piece, so their reversal is hidden. The time stamp is the value of the ``TIME`` register in the cycle in which the header is at the port. Both
-taps are stamped alike, so a TLP's egress time exceeds its ingress time by the device's latency.
+For a read that starts on a piece boundary, the completion sum keeps the eight pieces of a 4 KB read at 512 B apart, and
+any seven consecutive pieces at 64, 128 and 256 B. A first piece shorter than the piece size (a read that starts off the
+boundary) can share its key with a later piece, so their reversal is hidden. The time stamp is the value of the ``TIME``
+register in the cycle in which the header is at the port. Both taps are stamped alike, so a TLP's egress time exceeds
+its ingress time by the device's latency.
 
 Checking
 --------
 
 Ingress records pass through one queue per class (256 records each) and enter the window in age order, at up to two
 per cycle. The window holds the ``WINDOW_DEPTH`` oldest outstanding records. Every egress header that is not dropped or
-skipped is checked, two per cycle, sustained.
+skipped is compared with the window, two per cycle, sustained.
 
 **Matching.** An egress header matches the oldest outstanding window record with an equal key. The match clears that
 record, so a later header never matches it again. Lane 0 is matched before lane 1 of the same cycle, and lane 1 never
@@ -319,21 +320,23 @@ A header that breaks a rule gives one violation, which names the oldest j that i
 class of h at most one rule applies to each j, so the kind follows from j. "Older" and "outstanding" are as seen by h:
 a record cleared by lane 0 in the same cycle is no longer outstanding for lane 1.
 
-**Headers without a match.** A header can find no window record because its record is still queued or on its way to
-the window. Such a header is checked as having passed every outstanding window record, and violations found so are
-flagged unconfirmed. Its key and egress time then wait in the pending-match table (8 entries). When its record later
-reaches the head of its queue, the record is retired there and never becomes outstanding. An entry takes only a
-record stamped before its header left the device, so a later TLP with the same key is never taken by it. This holds however full the
-window is, at up to two records per cycle. A header that finds the table full is counted in ``UNCHECKED``. A table
-entry expires when no record with a time stamp below its egress time is left in the queues, on its way to them, or
-between them and the window. The header is then reported as unmatched (kind 4). A header with no match while no older record is queued or in flight is
-reported as unmatched at once. Unmatched reports are sent only while ``CONTROL.UNMATCHED`` is set, and always counted in
-``UNMATCHED``.
+**Headers without a match.** A header can find no window record because its record is still queued or on its way to the
+window. Such a header is checked as having passed every outstanding window record, and violations found so are flagged
+unconfirmed. Its key and egress time then wait in the pending-match table (8 entries). When its record later reaches the
+head of its queue, the record is retired there and never becomes outstanding. An entry takes only a record stamped
+before its header left the device, so a later TLP with the same key is never taken by it. This holds however full the
+window is, at up to two records per cycle. When both lanes need an entry, lane 0 is served first. A header that finds
+the table full is neither checked nor held, and is counted in ``UNCHECKED``. A table entry expires when no record with a
+time stamp below its egress time is left in the queues, on its way to them, or between them and the window. The header
+is then reported as unmatched (kind 4). A header with no match while no older record is queued or in flight is not
+checked and is reported as unmatched at once. Unmatched reports are sent only while ``CONTROL.UNMATCHED`` is set, and
+always counted in ``UNMATCHED``.
 
 **Timeout.** The oldest window record is retired, and counted in ``TIMEOUTS``, once ``TIME`` minus its time stamp
 reaches ``TIMEOUT`` and every older entry has left the window: within two cycles when it is already the oldest entry,
 and otherwise after the holes below it are compacted, two per cycle. A header that matches the record in the cycle of
-its timeout takes it, and no timeout is counted. Later headers then do not see it. Its own header, if it comes, finds no match.
+its timeout takes it, and no timeout is counted. Later headers then do not see it. Its own header, if it comes, finds no
+match.
 
 **Limits.** A header is checked only against records in the window. A TLP that passes more than ``WINDOW_DEPTH`` older
 outstanding TLPs is checked against the ``WINDOW_DEPTH`` oldest. A queue that is full drops the record and counts it in
@@ -370,14 +373,22 @@ Violation records
    * - 31:0
      - j time stamp
 
-For kind 4 the j fields are zero. Violations pass through an 8-record FIFO into the violation log (256 records), from
-which the logger sends them in order. A violation whose kind and j (time stamp and lane) equal those of a record still
-in the FIFO is merged into it as a count. Unmatched reports never merge. A violation that finds the FIFO full, and cannot merge, is dropped, counted in
-``VIOLATIONS_DROPPED``, and flagged lost in the next record.
+A kind-4 record (unmatched report) has its j fields and merge count at zero and its unconfirmed bit set.
+
+Violations and unmatched reports pass through an 8-record FIFO into the violation log (256 records), from which the
+logger sends them in order. A violation whose kind and j (time stamp and lane) equal those of a record waiting in the
+FIFO is merged into it as a count. The record that leaves the FIFO for the log in that cycle takes no merge, and
+unmatched reports never merge. A record that finds the FIFO full, and cannot merge, is dropped, counted in
+``VIOLATIONS_DROPPED``, and flagged lost in the next record that enters the FIFO after it. This holds for unmatched
+reports too.
+
+The log never overwrites a record that has not been sent. With 256 records not yet sent it takes nothing from the
+FIFO, so the FIFO fills and later records are dropped or merged.
 
 **Latency.** A violation found for an egress header at the port in cycle n is at ``violation_data`` with
 ``violation_valid`` high in cycle n + 9, and never later than n + 12 in a burst of at most three records with
-``violation_ready`` held high and no ring read of ``LOG_DATA*``. The log passes one record every two cycles, so longer bursts queue in the FIFO.
+``violation_ready`` held high and no ring read of ``LOG_DATA*``. The log passes one record every two cycles, so longer
+bursts queue in the FIFO.
 
 **Stream.** ``violation_valid`` stays high, and ``violation_data`` stable, until the record is taken. Records leave in
 the order in which they entered the FIFO.
@@ -406,22 +417,24 @@ Ring nodes are joined in a daisy chain on ``ring_clk``. A frame is 56 bits, move
      - Data: write data in a request, read data in a response
 
 A node forwards a response unchanged, and a request with nonzero hops with hops less one. A request with zero hops is
-served: the node replaces it by a response with status and, for a read, data. A frame leaves a node two ``ring_clk``
-cycles after it enters, except a served request, which leaves as a response when its access is done. The ring master
-keeps one request outstanding. A request for this node that arrives while the node serves another is answered at once
-with status busy. When a forwarded frame and a finished response are due in the same cycle, the forwarded frame goes
-first and the response follows in the next free cycle.
+served. The node replaces it by a response with hops 0 that keeps the request's write bit and address. Its data field
+carries the read data of a read answered with status 00 or 10 (zero for status 10), and otherwise the request's data
+field unchanged. A frame leaves a node two ``ring_clk`` cycles after it enters, except a served request, which leaves as
+a response when its access is done. The ring master keeps one request outstanding. A request for this node that arrives
+while the node serves another is answered at once with status busy. When a forwarded frame and a finished response are
+due in the same cycle, the forwarded frame goes first and the response follows in the next free cycle.
 
-Accesses to core registers cross into the core domain, so they take several ``ring_clk`` cycles. While the core is in
-reset they are answered with status 01 and have no effect.
+Every address except ``RING_ID`` is served in the core domain, so its accesses cross the bridge and take several
+``ring_clk`` cycles. While the ring side sees the core in reset (see Resets) they are answered at once with status 01
+and have no effect, addresses with no register included.
 
 Registers
 ---------
 
 Word addresses. Registers are 32 bits. Bits not listed read as zero and are ignored on write. RW registers read back
-what was written. A write to an RO register changes nothing and is answered with status 00. A read of a WO register,
-or any access to an address with no register, is answered with status 10. Counters are 32 bits, saturate, and are cleared by ``COUNTER_CLEAR``; an increment in the cycle of the
-clear is lost.
+what was written. A write to an RO register changes nothing and is answered with status 00. A read of a WO register, or
+any access to an address with no register, is answered with status 10. Counters are 32 bits, saturate, and are cleared
+by ``COUNTER_CLEAR``. An increment in the cycle of the clear is lost.
 
 .. list-table::
    :header-rows: 1
@@ -464,8 +477,10 @@ clear is lost.
    * - 0x0105
      - ``STATUS``
      - RO
-     - 
-     - [6:0] window records, [7] window full, [11:8] pending-match entries, [16] root clock gates open
+     - 0x00010000
+     - [6:0] window entries in use (cleared entries count until compaction removes them), [7] all entries in use,
+       [11:8] pending-match entries, [16] root clock gates open. A ring access opens the gates itself, so bit 16
+       reads 1.
    * - 0x0110
      - ``INGRESS_RECORDS``
      - RO
@@ -490,7 +505,7 @@ clear is lost.
      - ``VIOLATIONS_DROPPED``
      - RO
      - 0
-     - Violations dropped at a full FIFO
+     - Violations and unmatched reports dropped at a full FIFO
    * - 0x0115
      - ``UNCHECKED``
      - RO
@@ -577,8 +592,10 @@ clear is lost.
      - 0
      - [0] running, [1] done, [2] passed, [17:8] failing memories
 
-Egress records are written to the trace in the order the headers arrived, lane 0 first, in slots that count up and
-wrap at 512. The log's slots count up and wrap at 256.
+While it is not frozen, the trace takes the egress record of every header counted in ``EGRESS_HEADERS``, in the order
+the headers arrived, lane 0 first, in slots that count up and wrap at 512. Dropped and skipped headers are not traced.
+The log's slots count up and wrap at 256. The four words of a log slot are read in four accesses, so a slot that the log
+rewrites between them gives words of two records.
 
 Memory test
 -----------
