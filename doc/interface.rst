@@ -600,36 +600,59 @@ rewrites between them gives words of two records.
 Memory test
 -----------
 
-Writing ``BIST_CONTROL`` starts a March C- test of all ten memories at once, which ends within 4,000 core cycles. While
-it runs, tap headers are ignored and not counted. When it ends, ``BIST_STATUS`` gives the result and the checker starts
-again empty: the window, queues, pending-match table, FIFO and log are cleared, and the trace and log slots restart at
-0. A start written while the test runs is ignored. Failing-memory bits, from bit 8 up: posted queue even and odd,
-non-posted queue even and odd, completion queue even and odd, trace even and odd, log low and high half.
+Writing 1 to bit 0 of ``BIST_CONTROL`` starts a March C- test of all ten memories at once, which ends within 4,000 core
+cycles. A start written while the test runs is ignored. While it runs, tap headers are ignored and not counted, and the
+checker is held empty. The window, queues, pending-match table, FIFO and log are cleared, and the trace and log slots
+restart at 0. When it ends, ``BIST_STATUS`` gives the result and checking starts again.
+
+* The registers and counters keep their values.
+* Records already read out of the log for the stream (at most two) are not cleared, and still leave at
+  ``violation_data``.
+* The test overwrites every memory, so after a passing test every log and trace slot reads as zero.
+* A read of ``LOG_DATA*`` or ``TRACE_DATA*`` while the test runs is answered with status 00 and data of no meaning.
+
+Failing-memory bits, from bit 8 up: posted queue even and odd, non-posted queue even and odd, completion queue even and
+odd, trace even and odd, log low and high half.
 
 Resets
 ------
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each is asserted asynchronously, however short, and
-released in step with its own clock. While the core is in reset, tap headers are ignored, ``violation_valid`` is low,
-``TIME`` restarts at 0, and core registers answer ring accesses with status 01. A core reset returns every core register
-and counter to its reset value and empties the checker. While the ring is in reset, ``ring_out_valid`` is low and
-frames at ``ring_in`` are lost. A ring reset leaves the core registers as they are.
+released in step with its own clock at the second or third edge after it rises. The logic takes the reset at clock
+edges, so ``violation_valid`` and ``ring_out_valid`` go low at the first edge of their own clock after assertion.
+
+While the core is in reset, tap headers are ignored, ``violation_valid`` is low and ``TIME`` is held at 0. A core reset
+returns every core register and counter to its reset value and empties the checker. Headers at the port in the first
+two or three ``clk`` cycles after ``rst_n`` rises are therefore ignored, and the first header taken is stamped 0. The
+ring side sees the core reset through a synchronizer of its own. From the fall of ``rst_n`` until two or three
+``ring_clk`` edges after it rises, ``RING_ID`` bit 0 is set and every other address is answered with status 01. A
+master that gets status 01 after a reset tries again.
+
+While the ring is in reset, ``ring_out_valid`` is low and frames at ``ring_in`` are lost, also in the first two or three
+``ring_clk`` cycles after ``ring_rst_n`` rises. A ring reset leaves the core registers as they are.
 
 A reset of either domain clears both halves of the crossing between the ring and the core. After such a reset, both
 halves stay cleared until each has seen, through its synchronizers, that the other has been cleared. An access in flight
 at a reset is therefore done once or not at all, and never repeated. Its response may be lost, and the master must not
 reissue a write without reading back.
 
+At power-up and after test mode every flop holds arbitrary data. Both resets must then be asserted, with ``ring_rst_n``
+asserted before ``rst_n`` is released. A core reset alone can let the ring node pass a leftover request into the core as
+a register access.
+
 Test mode
 ---------
 
-With ``test_mode`` high, ``clk`` carries the 400 MHz test clock. The core's flops form four groups, each clocked on every
-fourth test clock edge: the first rising edge after ``test_mode`` rises clocks group 0, the next group 1, and so on, so
-group N is clocked 2.5N ns after group 0 in each 10 ns period. ``scan_phase`` toggles at every group 0 edge. Each group has
-four chains, chain N on ``scan_in[N]`` and ``scan_out[N]``. The ring domain is clocked with group 3 in test mode.
-With ``scan_en`` low, the ring node forwards frames and serves accesses, core registers included, as in functional
-mode.
-Capture pulses each group once per 10 ns, as in shift. ``scan_en`` may change only while ``clk`` is stopped.
+With ``test_mode`` high, ``clk`` carries the 400 MHz test clock. The core's flops form four groups, each clocked on
+every fourth test clock edge. The first rising edge after ``test_mode`` rises clocks group 0, the next group 1, and so
+on, so group N is clocked 2.5N ns after group 0 in each 10 ns period. ``scan_phase`` toggles at every group 0 edge. Each
+group has four chains, chain N on ``scan_in[N]`` and ``scan_out[N]`` in group N / 4. The ring domain is clocked with
+group 3. Capture pulses each group once per 10 ns, as in shift.
+
+``test_mode`` changes only while ``clk`` and ``ring_clk`` are stopped, and ``scan_en`` only while ``clk`` is stopped.
+``rst_n`` and ``ring_rst_n`` stay high in test mode. With ``scan_en`` low, the ring node forwards frames and serves
+accesses, core registers included, as in functional mode. After test mode both domains are reset before functional use
+(see Resets).
 
 Where events meet
 -----------------
