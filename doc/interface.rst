@@ -657,31 +657,74 @@ accesses, core registers included, as in functional mode. After test mode both d
 Where events meet
 -----------------
 
+Where two requests meet on one record, entry or register, the outcome is as below. Where order is free, either
+outcome can occur.
+
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Outcome
+   * - Two ingress headers in one cycle
+     - Lane 0's record is older.
+   * - Two ingress records for a class queue with room for one
+     - Lane 0's record enters, lane 1's is dropped and counted in ``QUEUE_OVERFLOWS``.
    * - Two egress headers in one cycle with equal keys
-     - Lane 0 takes the oldest record, lane 1 the next oldest. Lane 1 does not see the record lane 0 took.
+     - Lane 0 takes the oldest record, lane 1 the next oldest. Lane 1 does not see the record lane 0 took, and with no
+       other record of its key it is handled as a header without a match.
    * - Egress header and the append of its own record in one cycle
      - The header finds no window record, the record is retired before it becomes outstanding. No violation is lost or
        invented beyond those of a header without a match.
-   * - Two ingress headers in one cycle
-     - Lane 0's record is older.
-   * - Ring write to ``CONTROL`` or ``SKIP*`` during traffic
-     - Headers that reach the rule check or the classifier after the write see the new value, those in flight either.
+   * - Egress header that matches the window head in the cycle of its timeout
+     - The header takes the record, and no timeout is counted.
+   * - Two waiting headers and one queued record with their key
+     - The header that left the device first takes the record. The other keeps waiting.
+   * - Two headers without a match and one free table entry
+     - Lane 0 takes the entry, lane 1 is counted in ``UNCHECKED``.
+   * - A table entry expires while both result slots are in use
+     - Its unmatched report waits for a free slot, so it can follow records of later headers.
+   * - Two new records for the FIFO in one cycle with equal kind and j
+     - Lane 1 is merged into lane 0's record, which enters with a merge count of 1.
+   * - Two new records for the FIFO with room for one
+     - Lane 0's record enters. Lane 1's merges if it can, and is otherwise dropped.
+   * - A new record while the log holds 256 records not yet sent
+     - It waits in the FIFO, and once the FIFO is full later records are merged or dropped.
+   * - Ring write to ``CONTROL``, ``TIMEOUT`` or ``SKIP*`` during traffic
+     - Headers and window records that reach the rule check, the classifier or the timeout compare after the write see
+       the new value. Order is free for those in flight.
+   * - Ring write to ``TRACE_CONTROL`` during traffic
+     - Order is free for headers at the port within a few cycles of the write. No record of a header after the response
+       is written, and writing resumes once the freeze is cleared.
    * - Ring read of a counter during traffic
      - The value of some cycle during the access. Order against increments in flight is free.
+   * - Ring write to a counter during an increment
+     - The write is ignored and answered with status 00, and the increment counts.
    * - ``COUNTER_CLEAR`` and an increment in one cycle
      - The clear wins.
-   * - Ring read of ``LOG_DATA*`` while the logger sends
-     - The ring read takes the log in the next cycle with no write, and the logger waits that cycle.
+   * - Ring read of ``LOG_DATA*`` while the log is written or the logger sends
+     - The log pair makes one access a cycle. The ring read waits while records are written, takes the first cycle
+       without a write, and delays a logger read due in that cycle by one cycle. The slot is read as it stands then,
+       so a slot being refilled gives the old or the new record.
    * - ``TRACE_DATA*`` read while not frozen
      - Status 10, no data.
+   * - Request for this node while it serves another
+     - Answered at once with status 11. The first access goes on.
+   * - Forwarded frame and finished response due in one cycle
+     - The forwarded frame goes first, the response takes the next free cycle.
+   * - Ring access while the ring side sees the core in reset
+     - Answered at once with status 01, no effect. ``RING_ID`` is served, with bit 0 set.
+   * - Memory test started while one runs
+     - The start is ignored, and the running test ends as if it had not been written.
    * - Memory test started during traffic
-     - Headers in flight are lost, records are discarded, and the checker restarts empty when the test ends.
+     - Headers in flight are lost and records are discarded, except the two at most already read for the stream. The
+       checker restarts empty when the test ends.
+   * - ``LOG_DATA*`` or ``TRACE_DATA*`` read while the memory test runs
+     - Status 00, data of no meaning.
+   * - Core reset during a memory test
+     - The test stops, and ``BIST_STATUS`` returns to 0.
    * - Core reset during traffic or a ring access
-     - As in Resets. The first header presented after the reset ends is taken.
+     - As in Resets. Headers in the first two or three ``clk`` cycles after ``rst_n`` rises are ignored, and every later
+       one is taken.
    * - Ring reset during an access
-     - The access is done once or not at all. The first request after the reset ends is served.
+     - The access is done once or not at all. Frames in the first two or three ``ring_clk`` cycles after ``ring_rst_n``
+       rises are lost, and the first request taken after them is served.
