@@ -230,7 +230,8 @@ Classification
      - skipped
 
 A header that matches an enabled ``SKIP0`` or ``SKIP1`` register is also skipped. A skipped header writes no record at
-ingress, is not checked at egress and is never reported as unmatched. Skipped headers are counted in ``SKIPPED``.
+ingress, is not checked at egress and is never reported as unmatched. Skipped headers are counted in ``SKIPPED``. A
+header dropped for its framing status is counted as dropped only, whatever its type.
 
 Records and keys
 ----------------
@@ -678,7 +679,8 @@ outcome can occur.
    * - Egress header that matches the window head in the cycle of its timeout
      - The header takes the record, and no timeout is counted.
    * - Two waiting headers and one queued record with their key
-     - The header that left the device first takes the record. The other keeps waiting.
+     - Of the headers that left the device after the record was stamped, the one that left first takes it. The other
+       keeps waiting.
    * - Two headers without a match and one free table entry
      - Lane 0 takes the entry, lane 1 is counted in ``UNCHECKED``.
    * - A table entry expires while both result slots are in use
