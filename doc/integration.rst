@@ -181,9 +181,9 @@ A tester runs a test as follows:
 frames and serves accesses, core registers included, clocked with group 3.
 
 The chain and group definitions, a hand-off view, list every chain with its group, its ports and its flops in shift
-order, and the cells left off the chains with the reason. Every scan cell drives the chain from its inverting output,
-so a bit is inverted once at each cell it passes. The scan insertion of the final database gives the chain lengths.
-The macros are not on chains, and the memory test covers them (Interface, Memory test).
+order, and the cells left off the chains with the reason. Every scan cell drives the chain from its inverting output, so
+a bit is inverted once at each cell it passes. The scan insertion of the final database gives the chain lengths. The
+macros are not on chains, and the memory test covers them (the Interface document, section Memory test).
 
 Power and IR
 ------------
@@ -204,13 +204,13 @@ estimate:
    * - Run
      - Mode
      - Drop per rail
-   * - r11b, routed, sign-off IR check at 73.4 mW
+   * - r11b, routed on r11's outline, sign-off IR check at 73.4 mW
      - func
      - 1.16% VDD, 1.33% VSS
-   * - r11b, routed, group 0 at 13.1 mW in its window
+   * - r11b, routed on r11's outline, group 0 at 13.1 mW in its window
      - shift
      - 2.19% VDD, 1.84% VSS
-   * - r15, placed, the workload's simulated activity at 41.1 mW
+   * - r15, placed on r15's outline, the workload's simulated activity at 41.1 mW
      - func
      - 2.64% VDD, 2.13% VSS, over the 2.4% limit
 
