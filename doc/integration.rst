@@ -210,7 +210,8 @@ estimate:
    * - r11b, routed on r11's outline, group 0 at 13.1 mW in its window
      - shift
      - 2.19% VDD, 1.84% VSS
-   * - r15, placed on r15's outline, the workload's simulated activity at 41.1 mW
+   * - r15, placed on the present outline before the queue columns were mirrored, the workload's simulated activity
+       at 41.1 mW
      - func
      - 2.64% VDD, 2.13% VSS, over the 2.4% limit
 
