@@ -35,7 +35,11 @@ set pin_corner_keepout 2.0
 # ROUTING
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
-set layer_adjustment 0.25
+set layer_adjustment 0.25                ;# placement's and the floorplan trial's congestion estimate
+# Share of each layer's tracks that global route leaves free for detailed
+# routing. M2 takes the cells' pin access, and r15b's detailed route spent about
+# three hours on M2 and V2 markers with 25% there.
+set route_adjustments {M2 0.55 M3 0.40 M4 0.30 M5 0.10 M6 0.10 M7 0.10}
 
 # CLOCK ROOT GATES AND SCAN GROUPS
 # Group N is everything that the root gate of the same name clocks, and aon

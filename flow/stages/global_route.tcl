@@ -13,8 +13,9 @@ load_stage_corners 4_cts
 # 22%, M6 38% and M7 13% of their capacity used). On r15's tree database this
 # took the repaired global route from -84.4 to -56.4 ps at SS, TNS from -11.8 to
 # -6.1 ns, with no overflow in either.
-set_global_routing_layer_adjustment M2-M4 $layer_adjustment
-set_global_routing_layer_adjustment M5-M7 0.10
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set critical_nets 10
 set timing_driven [list -critical_nets_percentage $critical_nets -resistance_aware]
 pin_access
