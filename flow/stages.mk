@@ -1,10 +1,11 @@
 # STAGES AFTER PLACEMENT
 # Included by the Makefile after its stamp rules, whose hashes and stamps these
 # stages use in the same way.
-export ECO_SOURCE
+export ECO_SIGNOFF
 VIEWS := $(FLOW_BUILD)/views
 VIEW_FILES := $(VIEWS)/$(FLOW_BLOCK).spef $(VIEWS)/$(FLOW_BLOCK)_ss.lib $(VIEWS)/$(FLOW_BLOCK)_ff.lib \
-  $(foreach mode,func shift capture,$(VIEWS)/$(FLOW_BLOCK)_$(mode).sdc)
+  $(foreach mode,func shift capture,$(VIEWS)/$(FLOW_BLOCK)_$(mode).sdc) \
+  $(VIEWS)/$(FLOW_BLOCK)_func_ir.rpt $(VIEWS)/$(FLOW_BLOCK)_shift_ir.rpt
 
 cts_hash := $(call content_hash,flow/lib/*.tcl flow/stages/cts.tcl \
   blocks/$(FLOW_BLOCK)/setup.tcl blocks/$(FLOW_BLOCK)/clock.tcl blocks/$(FLOW_BLOCK)/repair.tcl constraints/*.sdc) $(shell openroad -version)
@@ -20,7 +21,7 @@ views_hash := $(call content_hash,flow/lib/*.tcl flow/stages/views.tcl \
   blocks/$(FLOW_BLOCK)/setup.tcl constraints/*.sdc) $(shell openroad -version)
 eco_hash := $(call content_hash,flow/lib/*.tcl flow/stages/eco.tcl scripts/stream_gds.py \
   blocks/$(FLOW_BLOCK)/setup.tcl blocks/$(FLOW_BLOCK)/eco.tcl blocks/$(FLOW_BLOCK)/repair.tcl constraints/*.sdc) \
-  $(shell openroad -version) $(shell klayout -v) source=$(ECO_SOURCE)
+  $(shell openroad -version) $(shell klayout -v) signoff=$(ECO_SIGNOFF)
 
 $(eval $(call stamp_rule,cts,$(cts_hash)))
 $(eval $(call stamp_rule,clock_report,$(clock_report_hash)))
@@ -37,7 +38,7 @@ global-route: $(FLOW_BUILD)/5_1_global.odb
 route: $(FLOW_BUILD)/5_route.odb
 finish: $(FLOW_BUILD)/6_final.gds
 views: $(VIEW_FILES)
-eco: $(FLOW_BUILD)/7_eco.gds
+eco: $(FLOW_BUILD)/5_eco.odb
 
 # CLOCK TREE
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb $(STAMPS)/cts.hash
@@ -60,8 +61,16 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_global.odb $(STAMPS)/route.hash
 	@mkdir -p $(LOGS)
 	$(OPENROAD) -log $(LOGS)/5_route.log flow/stages/route.tcl
 
+# ECO
+# Timing, slew and capacitance repair on the routed database, with only the nets
+# that it changes routed again. ECO_SIGNOFF = FOLDER reads sign-off's extraction
+# from the output folder of a sign-off run instead of the route stage's.
+$(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_route.odb $(STAMPS)/eco.hash
+	@mkdir -p $(LOGS)
+	$(OPENROAD) -log $(LOGS)/5_eco.log flow/stages/eco.tcl
+
 # FILL, DATABASE AND GDS
-$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/5_route.odb $(STAMPS)/finish.hash
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/5_eco.odb $(STAMPS)/finish.hash
 	@mkdir -p $(LOGS)
 	$(OPENROAD) -log $(LOGS)/6_finish.log flow/stages/finish.tcl
 
@@ -78,9 +87,14 @@ $(VIEWS)/$(FLOW_BLOCK)_%.lib: $(VIEWS)/$(FLOW_BLOCK).spef
 $(VIEWS)/$(FLOW_BLOCK)_%.sdc: $(VIEWS)/$(FLOW_BLOCK).spef
 	VIEW=sdc_$* $(OPENROAD) -log $(LOGS)/6_views_sdc_$*.log flow/stages/views.tcl
 
-# ECO
-# The ECO works on a copy of the routed database and leaves 6_final as built.
-# ECO_SOURCE = 5_route starts it from the database before fill.
-$(FLOW_BUILD)/7_eco.gds: $(FLOW_BUILD)/6_final.gds $(STAMPS)/eco.hash
-	@mkdir -p $(LOGS)
-	$(OPENROAD) -log $(LOGS)/7_eco.log flow/stages/eco.tcl
+# The IR reports of both modes on the final database. The view is written even
+# when the drop is over the limit, and the script's verdict stays in final-checks.
+$(VIEWS)/$(FLOW_BLOCK)_func_ir.rpt: $(FLOW_BUILD)/6_final.gds
+	@mkdir -p $(VIEWS)
+	IR_STAGE=6_final scripts/functional_ir.sh || true
+	cp $(FLOW_BUILD)/reports/functional_ir.rpt $@
+
+$(VIEWS)/$(FLOW_BLOCK)_shift_ir.rpt: $(FLOW_BUILD)/6_final.gds
+	@mkdir -p $(VIEWS)
+	IR_STAGE=6_final scripts/shift_ir.sh || true
+	cp $(FLOW_BUILD)/reports/shift_ir.rpt $@

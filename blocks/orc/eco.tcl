@@ -1,7 +1,25 @@
-# TIMING REPAIR
-# Hold only. Setup repair on the routed database stopped on its first move with
-# RSZ-0074 (r11), since the global routes made again do not reach every pin of
-# a routed net, and setup misses are mended in the RTL and placement.
+# SLEW AND CAPACITANCE
+# Against the routed wires, without the margins of placement and global route.
+# The tree cells are released for it, as at global route.
+set kept_cells [lmap inst [$block getInsts] {
+  expr {[$inst isDoNotTouch] ? $inst : [continue]}
+}]
+foreach inst $kept_cells {
+  $inst setDoNotTouch 0
+}
+repair_design
+foreach inst $kept_cells {
+  $inst setDoNotTouch 1
+}
+
+# SETUP
+# Sizing and threshold swaps only. A new buffer is planned on the net's global
+# route, and the routes made again above miss some pins of the routed nets, so
+# buffering stopped setup repair with RSZ-0074 on r11's database.
+repair_timing -setup -repair_tns $eco_setup_share -max_iterations $eco_setup_moves \
+  -skip_buffering -skip_gate_cloning -skip_buffer_removal
+
+# HOLD
 repair_timing -hold -hold_margin $::hold_margin
 
 # LEFT-OVER HOLD ENDPOINTS

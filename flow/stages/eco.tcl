@@ -1,16 +1,10 @@
 source flow/lib/openroad.tcl
 source flow/lib/backend.tcl
-
-set eco_source 6_final
-if {[info exists ::env(ECO_SOURCE)] && $::env(ECO_SOURCE) ne ""} {
-  set eco_source $::env(ECO_SOURCE)
-}
 set ::clock_tree_built 1
-load_stage_corners $eco_source
+load_stage_corners 5_route
 
 # ROUTED STATE
 set block [ord::get_db_block]
-remove_fillers
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
@@ -21,31 +15,27 @@ foreach net [$block getNets] {
 # The routed database keeps no global routes, and the resizer's cell swaps need
 # them (a crash in the router's callback on r11's database without them), so they
 # are made again first.
-set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_iterations 30
 global_route -start_incremental
 
 # PARASITICS
-# Sign-off's own extraction is read when a sign-off run has left it, and the
-# flow's extraction of the final database otherwise.
-set signoff_parasitics build/signoff/$block_name/parasitics
+# The route stage's extraction, or sign-off's own when ECO_SIGNOFF names the
+# output folder of a sign-off run on this database.
 if {[info exists ::env(ECO_SIGNOFF)] && $::env(ECO_SIGNOFF) ne ""} {
-  set signoff_parasitics $::env(ECO_SIGNOFF)/parasitics
-}
-if {[file exists $signoff_parasitics/SS.spef] && [file exists $signoff_parasitics/FF.spef]} {
-  read_spef -corner slow $signoff_parasitics/SS.spef
-  read_spef -corner fast $signoff_parasitics/FF.spef
-} elseif {[file exists $build_dir/views/$block_name.spef]} {
-  read_spef -corner slow $build_dir/views/$block_name.spef
-  read_spef -corner fast $build_dir/views/$block_name.spef
+  read_spef -corner slow $::env(ECO_SIGNOFF)/parasitics/SS.spef
+  read_spef -corner fast $::env(ECO_SIGNOFF)/parasitics/FF.spef
 } else {
-  error "No parasitics for the ECO in $signoff_parasitics or $build_dir/views."
+  read_spef -corner slow $build_dir/5_route.spef
+  read_spef -corner fast $build_dir/5_route.spef
 }
-report_corner_slack 7_eco_start
+report_corner_slack 5_eco_start
 
 # EDITS
 source blocks/$block_name/eco.tcl
-report_corner_slack 7_eco_edits
+report_corner_slack 5_eco_edits
 
 # DETAILED PLACEMENT
 # Unchanged cells are locked, so that only new and resized cells move.
@@ -100,7 +90,7 @@ foreach net $changed {
 puts "ECO nets routed again: [llength $changed]"
 
 # ROUTE
-global_route -end_incremental -congestion_report_file $build_dir/reports/7_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_eco_congestion.rpt
 
 # The router can stop on a pin without an access point, also on a net that the
 # ECO did not touch (DRT-1231 on r11's database, a flop's scan enable, after 37
@@ -109,7 +99,7 @@ proc eco_detailed_route {} {
   set block [ord::get_db_block]
   for {set round 1} {$round <= 3} {incr round} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::build_dir/reports/7_eco_drc.rpt -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $::build_dir/reports/5_eco_drc.rpt -verbose 1} message]
     set route_log [utl::teeStringEnd]
     if {!$failed} {
       return
@@ -135,7 +125,7 @@ proc eco_detailed_route {} {
 }
 
 eco_detailed_route
-if {[check_antennas -report_file $build_dir/reports/7_eco_antennas.rpt] > 0} {
+if {[check_antennas -report_file $build_dir/reports/5_eco_antennas.rpt] > 0} {
   repair_antennas -iterations 5
   eco_detailed_route
 }
@@ -144,11 +134,4 @@ if {![design_is_routed]} {
 }
 puts "ECO detailed route markers: [detailed_route_num_drvs]"
 
-# FILL
-filler_placement [plain_fillers]
-check_placement -verbose
-global_connect
-
-save_stage 7_eco
-write_def $build_dir/7_eco.def
-stream_gds 7_eco
+save_stage 5_eco

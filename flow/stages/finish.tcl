@@ -1,7 +1,7 @@
 source flow/lib/openroad.tcl
 source flow/lib/backend.tcl
 set ::clock_tree_built 1
-load_stage 5_route ss
+load_stage 5_eco ss
 
 # FILL
 # Every free site is filled, because the kit's deck needs unbroken rails and wells.

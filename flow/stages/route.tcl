@@ -30,5 +30,6 @@ close $handle
 # after the save.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules_file
+write_spef $build_dir/5_route.spef
 write_reports 5_route
 report_corner_slack 5_route
