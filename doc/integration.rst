@@ -219,7 +219,8 @@ Hand-off views
 --------------
 
 ``make views`` builds every view below from the final routed database (``6_final``), the GDS through the finish stage
-that it depends on. The IR reports come from ``make final-checks`` on the same database.
+that it depends on. The IR reports come from the project's IR scripts on the same database, and each gives the
+power it was run at, the drop per rail and the worst instance.
 
 .. list-table::
    :header-rows: 1

@@ -974,14 +974,12 @@ Supply enters from bumps at 50 um pitch on M9. The bump centres lie at 10 um plu
 south-west corner in both axes, and VDD and VSS alternate along rows and columns. The bump at (10, 10) carries VDD, so
 the bump in column i and row j carries VDD when i + j is even.
 
-* Over the estimated core this gives four columns (x = 10, 60, 110, 160 um) and three rows (y = 10, 60, 110 um),
-  twelve bumps, six of each rail.
-* No point of the core is more than 40.3 um from a bump. Inside the lattice no point is more than 50 um from a bump of
-  each rail. The worst places are two core corners. The south-east corner is 67.8 um from its nearest VDD bump, and
-  the south-west corner 60.8 um from its nearest VSS bump.
-* The bump land is a square of 25 x 25 um centred on the bump. We take this size from the ASAP7 probe cell (``Probe``)
-  in the test data of OpenROAD's chip-level connections module, which draws 25 um lands on the Pad layer at 50 um
-  pitch. The ASAP7 design rule manual defines the Pad layer but gives no land size.
+* Over the fixed core (207.36 x 129.87 um) this gives four columns (x = 10, 60, 110, 160 um) and three rows
+  (y = 10, 60, 110 um), twelve bumps, six of each rail.
+* No point of the core is more than 53.2 um from a bump. The worst places are the east corners, which lie 47 um east
+  of the last column. The north-east corner is 84.4 um from its nearest VDD bump and the south-east corner 76.4 um.
+* The bump land is a square of 16 x 16 um centred on the bump. This size is an assumption of the IR analysis, not a
+  figure from a bump drawing, and the Integration notes state it as a requirement on the package.
 * In sign-off each bump is a set of feed points on its own rail's M9 straps under the part of its land that lies in
   the core.
 
