@@ -165,7 +165,6 @@ module orc_tb;
 
   tap_slot_t plan[longint];
   bit model_live = 1'b0;
-  int skipped_egress_traced = 0;
 
   function automatic tap_slot_t empty_slot();
     tap_slot_t slot;
@@ -224,13 +223,8 @@ module orc_tb;
     if (model_live) begin
       model.tick(cycle);
       for (int lane = 0; lane < 2; lane++)
-        if (out_slot.valid[lane]) begin
-          header_info_t info;
-          info = decode(out_slot.header[lane], model.skip0, model.skip1);
-          if (info.skipped && out_slot.status[lane][4:0] == 0 && !model.trace_freeze)
-            skipped_egress_traced++;
+        if (out_slot.valid[lane])
           model.egress(cycle, lane[0], out_slot.header[lane], out_slot.status[lane], int'(out_slot.id[lane]));
-        end
       for (int lane = 0; lane < 2; lane++)
         if (in_slot.valid[lane])
           model.ingress(cycle, lane[0], in_slot.header[lane], in_slot.status[lane], int'(in_slot.id[lane]));
@@ -696,7 +690,6 @@ module orc_tb;
     read_register(ADDRESS_TRACE_STATUS, value);
     model.trace.delete();
     model.trace_base = value[8:0];
-    skipped_egress_traced = 0;
   endtask
 
   // TIMING HELPERS
@@ -755,7 +748,6 @@ module orc_tb;
     model.core_reset();
     model.clear_counters();
     log_records.delete();
-    skipped_egress_traced = 0;
   endtask
 
   // A drop in the free phase may flag the next record lost
@@ -1024,7 +1016,7 @@ module orc_tb;
     int written;
     written = model.trace_written();
     read_register(ADDRESS_TRACE_STATUS, value);
-    if (value[8:0] != 9'(written) && value[8:0] != 9'(written + skipped_egress_traced))
+    if (value[8:0] != 9'(written))
       fail($sformatf("TRACE_STATUS %08h after %0d egress records", value, written));
     if (value[31:9] != 0)
       fail($sformatf("TRACE_STATUS has undefined bits set: %08h", value));
@@ -2754,7 +2746,6 @@ module orc_tb;
     offset_high = -cycle;
     model.core_reset();
     log_records.delete();
-    skipped_egress_traced = 0;
   endtask
 
   task automatic test_resets();
@@ -3019,7 +3010,6 @@ module orc_tb;
       fail($sformatf("%0d violation records from headers during the memory test", free_records.size()));
     model.clear_checker();
     log_records.delete();
-    skipped_egress_traced = 0;
     resume_model();
     if (ignored)
       check_counters();
@@ -3079,7 +3069,6 @@ module orc_tb;
     drain();
     model.clear_checker();
     log_records.delete();
-    skipped_egress_traced = 0;
     check_quiet_state();
     check_log_status();
     check_trace_status();
