@@ -96,6 +96,9 @@ module orc_tb;
   real period_ns = 1.0;
   real clock_period = 1.0;
   bit clock_enable = 1'b1;
+  bit ring_clock_enable = 1'b1;
+  bit reset_owed = 1'b0;
+  bit ring_reset_since_test = 1'b0;
   real watchdog_ns = 100000.0;
   int errors = 0;
   longint cycle = 0;
@@ -114,7 +117,7 @@ module orc_tb;
   endfunction
 
   // CLOCKS
-  // The core clock stops low while clock_enable is clear, so test_mode and scan_en change with no clock running.
+  // Each clock stops low while its enable is clear, so test_mode and scan_en change with no clock running.
   initial begin
     forever begin
       if (clock_enable) begin
@@ -128,14 +131,19 @@ module orc_tb;
     end
   end
 
-  // Ring clock at 10 ns, offset so that its edges never meet the core clock's
+  // Ring clock at 10 ns, offset so that its edges never meet the core clock's. A stopped ring clock restarts on a
+  // whole nanosecond from its last edge, which keeps that offset.
   initial begin
     #(3.37);
     forever begin
-      ring_clk = 1'b1;
-      #(5.0);
-      ring_clk = 1'b0;
-      #(5.0);
+      if (ring_clock_enable) begin
+        ring_clk = 1'b1;
+        #(5.0);
+        ring_clk = 1'b0;
+        #(5.0);
+      end else begin
+        #(1.0);
+      end
     end
   end
 
@@ -752,6 +760,8 @@ module orc_tb;
 
   // A drop in the free phase may flag the next record lost
   task automatic resume_model();
+    if (reset_owed)
+      fail("bench: traffic after test mode before both domains were reset");
     model.lost_possible = 1'b1;
     free_records.delete();
     stream_free = 1'b0;
@@ -1422,10 +1432,56 @@ module orc_tb;
       test_edges++;
   end
 
+  // Test procedure guard
+  // Changes are found against the last value seen, since Verilator also wakes these blocks at time 0.
+  logic test_mode_seen = 1'b0;
+  logic scan_en_seen = 1'b0;
+
+  always @(test_mode) begin
+    if (test_mode !== test_mode_seen) begin
+      if (clock_enable || ring_clock_enable || clk !== 1'b0 || ring_clk !== 1'b0)
+        fail("bench: test_mode changed with a clock running");
+      if (!test_mode) begin
+        reset_owed = 1'b1;
+        ring_reset_since_test = 1'b0;
+      end
+      test_mode_seen = test_mode;
+    end
+  end
+
+  always @(scan_en) begin
+    if (scan_en !== scan_en_seen) begin
+      if (clock_enable || clk !== 1'b0)
+        fail("bench: scan_en changed with clk running");
+      scan_en_seen = scan_en;
+    end
+  end
+
+  always @(rst_n or ring_rst_n) begin
+    if (test_mode)
+      fail("bench: a reset pin moved in test mode");
+  end
+
+  always @(negedge ring_rst_n) begin
+    ring_reset_since_test = 1'b1;
+  end
+
+  always @(posedge rst_n) begin
+    if (reset_owed && !ring_reset_since_test)
+      fail("bench: core reset released after test mode with no ring reset asserted");
+    reset_owed = 1'b0;
+  end
+
   task automatic stop_clock();
     @(negedge clk);
     clock_enable = 1'b0;
     #(6.0);
+  endtask
+
+  task automatic stop_ring_clock();
+    @(negedge ring_clk);
+    ring_clock_enable = 1'b0;
+    #(1.0);
   endtask
 
   task automatic test_mode_edges(input int count);
@@ -1515,9 +1571,11 @@ module orc_tb;
     check_counters();
 
     // Capture, then shift, at the 400 MHz test clock
+    // The ring clock stays stopped until test mode ends, since the ring domain runs on group 3 meanwhile.
     judge_outputs = 1'b0;
     ring_judge = 1'b0;
     model_live = 1'b0;
+    stop_ring_clock();
     stop_clock();
     test_mode = 1'b1;
     scan_en = 1'b0;
@@ -1542,8 +1600,9 @@ module orc_tb;
     #(4.0);
     clock_period = period_ns;
     clock_enable = 1'b1;
+    ring_clock_enable = 1'b1;
 
-    // Back in functional mode from a fresh reset
+    // Back in functional mode after a reset of both domains
     reset_all();
     void'(add(posted(REQUESTER_A)));
     void'(add(posted(REQUESTER_A)));
