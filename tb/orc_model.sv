@@ -62,6 +62,8 @@ package orc_model_pkg;
     bit floating;
     bit unconfirmed;
     bit unconfirmed_free;
+    bit dropped;
+    bit may_drop;
     bit [30:0] h_key;
     longint h_cycle;
     bit h_lane;
@@ -223,6 +225,10 @@ package orc_model_pkg;
     // Cycles after which a record among the oldest WINDOW_DEPTH is taken as surely in the window
     int settle = 16;
 
+    // Most records that can still enter the verdict FIFO, set by the bench while the log is full and nothing is
+    // taken from the stream; -1 while the FIFO may have room
+    int fifo_room = -1;
+
     record_t outstanding[$];
     ghost_t ghosts[$];
     event_t events[$];
@@ -263,6 +269,7 @@ package orc_model_pkg;
       saturated.delete();
       lost_due = 1'b0;
       lost_possible = 1'b0;
+      fifo_room = -1;
     endfunction
 
     function void core_reset();
@@ -389,6 +396,7 @@ package orc_model_pkg;
         count[VIOLATIONS]++;
     endfunction
 
+    // An unmatched report never merges, so one that finds the FIFO full is dropped
     function void add_unmatched(header_info_t h, longint now, bit lane, int id, bit floating);
       event_t e;
       count[UNMATCHED]++;
@@ -403,6 +411,14 @@ package orc_model_pkg;
       e.h_lane = lane;
       e.h_id = id;
       e.j_id = -1;
+      if (fifo_room == 0) begin
+        e.dropped = 1'b1;
+        count[VIOLATIONS_DROPPED]++;
+      end else if (fifo_room > 0) begin
+        e.may_drop = 1'b1;
+        slack[VIOLATIONS_DROPPED]++;
+        fifo_room--;
+      end
       push_event(e);
     endfunction
 
@@ -578,18 +594,29 @@ package orc_model_pkg;
       own = events[index];
       if (own.optional)
         optional_taken++;
+      if (own.dropped)
+        problem = " unmatched report sent though it found the FIFO full;";
+      if (own.may_drop)
+        slack[VIOLATIONS_DROPPED]--;
       if (!offset_known) begin
         time_offset = longint'(v.h_time) - own.h_cycle;
         offset_known = 1'b1;
       end
       if (v.zero)
-        problem = "violation record bit 64 is set";
+        problem = {problem, " violation record bit 64 is set;"};
 
       // Events passed over were dropped, unless merged into a saturated record
       for (int i = 0; i < index; i++) begin
         if (events[i].floating) begin
           kept.push_back(events[i]);
         end else if (saturated_hit(events[i])) begin
+        end else if (events[i].dropped || events[i].may_drop) begin
+          lost_due = 1'b1;
+          skipped_note = {skipped_note, $sformatf(" h id %0d unmatched at a full FIFO;", events[i].h_id)};
+          if (events[i].may_drop) begin
+            slack[VIOLATIONS_DROPPED]--;
+            count[VIOLATIONS_DROPPED]++;
+          end
         end else if (events[i].optional) begin
           optional_passed++;
           lost_possible = 1'b1;
@@ -650,8 +677,13 @@ package orc_model_pkg;
       string problem;
       problem = "";
       foreach (events[i]) begin
-        if (events[i].optional || saturated_hit(events[i]))
+        if (events[i].optional || events[i].dropped || saturated_hit(events[i]))
           continue;
+        if (events[i].may_drop) begin
+          slack[VIOLATIONS_DROPPED]--;
+          count[VIOLATIONS_DROPPED]++;
+          continue;
+        end
         if (events[i].kind == KIND_UNMATCHED)
           problem = {problem, $sformatf(" unmatched report for h id %0d never came;", events[i].h_id)};
         else
@@ -665,7 +697,7 @@ package orc_model_pkg;
       int n;
       n = 0;
       foreach (events[i])
-        if (!events[i].optional && !saturated_hit(events[i]))
+        if (!events[i].optional && !events[i].dropped && !events[i].may_drop && !saturated_hit(events[i]))
           n++;
       return n;
     endfunction

@@ -283,10 +283,16 @@ module orc_tb;
   endfunction
 
   function automatic string describe_event(event_t e);
-    return $sformatf("kind %0d h id %0d key %08h cycle %0d lane %0d, j id %0d cycle %0d lane %0d requester %04h%s%s%s",
+    string text;
+    text = $sformatf("kind %0d h id %0d key %08h cycle %0d lane %0d, j id %0d cycle %0d lane %0d requester %04h%s%s%s",
                      e.kind, e.h_id, e.h_key, e.h_cycle, e.h_lane, e.j_id, e.j_cycle, e.j_lane, e.j_requester,
                      e.unconfirmed_free ? " unconfirmed free" : (e.unconfirmed ? " unconfirmed" : ""),
                      e.optional ? " optional" : "", e.floating ? " floating" : "");
+    if (e.dropped)
+      text = {text, " dropped"};
+    else if (e.may_drop)
+      text = {text, " may drop"};
+    return text;
   endfunction
 
   function automatic void take_record(logic [127:0] data, longint start);
@@ -2132,6 +2138,8 @@ module orc_tb;
     put(1'b1, cycle + 2, 1'b0, held, 16'h0, held_id);
     wait_cycles(30);
 
+    unmatched_at_full_fifo();
+
     // Distinct j in every cycle with ready low: the FIFO and the log fill and violations are dropped
     ready_mode = 1;
     last = pair_stream(cycle + 4, 600, 1, 24);
@@ -2196,6 +2204,64 @@ module orc_tb;
     drain();
     latency_checks = 1'b1;
     check_log_slots(log_records.size() - 3, 3);
+  endtask
+
+  // Records come one every four cycles, slower than the log takes them, so none is dropped while the log and the
+  // FIFO fill. Past 256 + 8 records only the stream's read-ahead, two at most, can leave room.
+  task automatic unmatched_at_full_fifo();
+    longint baseline[COUNTERS];
+    longint later[COUNTERS];
+    longint last;
+    int first_record;
+    int first_stray;
+    int reports;
+    int flagged;
+    violation_t v;
+
+    read_counters(baseline);
+    first_record = log_records.size();
+    ready_mode = 1;
+    last = pair_stream(cycle + 4, 256 + 8, 4, 24);
+    wait_until(last + 20);
+    check_log_full();
+
+    // Unmatched headers
+    model.fifo_room = 2;
+    first_stray = next_id;
+    for (int i = 0; i < 6; i++)
+      put(1'b1, cycle + 2 + 4 * i, 1'b0, posted(REQUESTER_C), 16'h0, next_id++);
+    wait_cycles(40);
+    model.fifo_room = -1;
+    ready_mode = 0;
+    drain();
+
+    // The next record to enter the FIFO carries the lost flag
+    void'(add(posted(REQUESTER_A)));
+    void'(add(posted(REQUESTER_A)));
+    play("record after the dropped reports", "0|1", "1|0", "1>0/0");
+    drain();
+
+    reports = 0;
+    flagged = 0;
+    for (int i = first_record; i < log_records.size(); i++) begin
+      v = unpack_violation(log_records[i]);
+      if (v.kind == KIND_UNMATCHED)
+        reports++;
+      if (v.lost)
+        flagged++;
+    end
+    v = unpack_violation(log_records[log_records.size() - 1]);
+    if (log_records.size() - first_record != 264 + reports + 1 || !v.lost || flagged != 1)
+      fail($sformatf("%0d records, %0d unmatched reports and %0d lost flags after the full FIFO, lost %0d on the last",
+                     log_records.size() - first_record, reports, flagged, v.lost));
+    read_counters(later);
+    if (later[UNMATCHED] - baseline[UNMATCHED] != 6)
+      fail($sformatf("UNMATCHED grew by %0d for 6 headers with no record", later[UNMATCHED] - baseline[UNMATCHED]));
+    if (later[VIOLATIONS_DROPPED] - baseline[VIOLATIONS_DROPPED] != 6 - reports)
+      fail($sformatf("VIOLATIONS_DROPPED grew by %0d with %0d of 6 unmatched reports sent",
+                     later[VIOLATIONS_DROPPED] - baseline[VIOLATIONS_DROPPED], reports));
+    note($sformatf("full FIFO: %0d of 6 unmatched reports sent, %0d dropped (headers from id %0d)", reports,
+                   later[VIOLATIONS_DROPPED] - baseline[VIOLATIONS_DROPPED], first_stray));
   endtask
 
   // With ready held low long enough the log holds 256 records not yet sent
