@@ -1156,8 +1156,8 @@ of a burst as stated in Verdict, log and bursts.
        2048 against 1984. Forced posted hash aliases with and without RO, the hidden and the never-invented cases of
        Aliasing.
    * - ``stream``
-     - One held posted write with both lanes violating, merge counts, the three-record bound, log readout during a
-       burst.
+     - One held posted write with both lanes violating, merge counts, FIFO and log overflow with the drop count and
+       lost flag, unmatched reports dropped at a full FIFO, the three-record bound, log readout during a burst.
    * - ``skip``
      - Local messages, Type 0 configuration, ``SKIP0`` and ``SKIP1`` between posted writes, device TLPs at egress only.
    * - ``pending``
@@ -1166,7 +1166,7 @@ of a burst as stated in Verdict, log and bursts.
        table full of reads claimed beside a posted queue head, and an entry that expires beside a younger write held
        at that head.
    * - ``timeout``
-     - Timeouts, queue overflow, FIFO and log overflow with the drop count and lost flag, a full pending-match table.
+     - Timeouts, queue overflow, a full pending-match table.
    * - ``resets``
      - Core reset alone and ring reset alone, in mid-traffic and in mid-access, a core reset of 3 ns during a ring
        write, and an access in the first cycle after each reset.
@@ -1177,6 +1177,7 @@ of a burst as stated in Verdict, log and bursts.
      - The heaviest case, the throughput figure and the idle interval.
    * - ``scan``
      - Phase start, group order, ``scan_phase``, the ring clock mux and a ``CONTROL`` read over the ring in capture.
+       Test mode is entered and left with both clocks stopped, and both domains are reset after it.
    * - ``random``
      - Constrained random traffic of all classes against the reference model.
 
