@@ -108,7 +108,7 @@ check-floorplan: $(check_database)
 ci-place: check-placed
 
 early: $(check_database)
-	signoff run $(SIGNOFF_CONFIG) --early $(check_database) --out $(FLOW_BUILD)/signoff/early -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -D build=$(FLOW_BUILD) --early $(check_database) --out $(FLOW_BUILD)/signoff/early -j $(THREADS)
 
 # MODEL, SIMULATION AND BENCH
 model:
@@ -131,7 +131,7 @@ signoff-bench:
 .PHONY: signoff
 signoff: finish views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(FLOW_BUILD) --out $(FLOW_BUILD)/signoff/full -j $(THREADS) || status=1; \
 	$(MAKE) four-state-reset final-checks || status=1; \
 	exit $$status
 

@@ -2,10 +2,14 @@ include = "signoff/orc.limits.toml"
 design = "design.json"
 patience = 4
 
+# The build folder of the run: make passes its own with -D build=FOLDER.
+[vars]
+build = "build/orc"
+
 [files]
-synth = "build/orc/1_synth.v"
-odb = "build/orc/6_final.odb"
-gds = "build/orc/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 # MODES
 [[mode]]
