@@ -133,6 +133,15 @@ foreach inst [$block getInsts] {
 create_blockage -region [list [expr {$queue_east + $halo_x}] $core_y0 \
   [expr {$queue_east + $halo_x + $funnel_width}] $core_y1] -max_density [expr {round($channel_density * 100)}]
 
+# WEST EDGE
+# The tap pins come in at two tracks' pitch, and the placer filled the cells next
+# to them with the queues' compare logic (OA222, AO222 and MAJ cells). r16g's
+# detailed route left 715 of its 4,168 markers after pass 2 in x = 0 to 10 um,
+# y = 80 to 90 um, on M2 to M5 pin access and the ingress headers' nets. A strip
+# at half density there leaves room for the pins' wires to reach their buffers.
+create_blockage -region [list $core_x0 $core_y0 [expr {$core_x0 + $west_edge_width}] $core_y1] \
+  -max_density [expr {round($channel_density * 100)}]
+
 # PINS
 # Ingress headers enter on the north half of the west edge, toward the queues,
 # and egress headers on the south half, toward the key broadcast under the

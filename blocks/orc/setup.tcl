@@ -25,6 +25,7 @@ set pin_channel 12.0                   ;# free rows at each macro column's pin e
 set macro_halo {0.3 0.54}              ;# x and y, cut from the rows around every macro
 set channel_density 0.5                ;# placement limit in the pin channels, kept for hold buffers
 set funnel_width 12.0                  ;# half-density strip at the window band's west edge
+set west_edge_width 10.0               ;# half-density strip along the tap pins
 
 # PINS
 set west_pins {clk rst_n ingress_* egress_*}
