@@ -17,43 +17,86 @@ module orc_logger (
   logic          skid_valid;
   logic [127:0]  skid_record;
   logic          taken;
-  logic          output_free;
+
+  logic          ready_valid;
+  logic [127:0]  ready_data;
+  logic          ready_skid_valid;
+  logic [127:0]  ready_skid_record;
+  logic          stall_valid;
+  logic [127:0]  stall_data;
+  logic          stall_skid_valid;
+  logic [127:0]  stall_skid_record;
 
   assign taken = violation_valid && violation_ready;
-  assign output_free = !violation_valid || violation_ready;
+
+  // NEXT STATE WITH READY HIGH
+  // The ready input arrives late in the cycle, so every register's next value is formed from
+  // flops and the log's read data for both levels of ready, and ready only selects between them.
+  assign ready_valid = skid_valid || log_valid;
+  assign ready_skid_valid = skid_valid && log_valid;
+
+  always_comb begin
+    if (skid_valid) begin
+      ready_data = skid_record;
+    end else if (log_valid) begin
+      ready_data = log_record;
+    end else begin
+      ready_data = violation_data;
+    end
+  end
+
+  always_comb begin
+    if (skid_valid && log_valid) begin
+      ready_skid_record = log_record;
+    end else begin
+      ready_skid_record = skid_record;
+    end
+  end
+
+  // NEXT STATE WITH READY LOW
+  assign stall_valid = violation_valid || skid_valid || log_valid;
+  assign stall_skid_valid = violation_valid ? (skid_valid || log_valid) : (skid_valid && log_valid);
+
+  always_comb begin
+    if (violation_valid) begin
+      stall_data = violation_data;
+    end else begin
+      stall_data = ready_data;
+    end
+  end
+
+  always_comb begin
+    if (log_valid && (skid_valid || violation_valid)) begin
+      stall_skid_record = log_record;
+    end else begin
+      stall_skid_record = skid_record;
+    end
+  end
 
   // OUTPUT REGISTER
   always_ff @(posedge clk) begin
     if (reset) begin
       violation_valid <= 1'b0;
-    end else if (output_free) begin
-      violation_valid <= skid_valid || log_valid;
+    end else begin
+      violation_valid <= violation_ready ? ready_valid : stall_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (output_free && skid_valid) begin
-      violation_data <= skid_record;
-    end else if (output_free && log_valid) begin
-      violation_data <= log_record;
-    end
+    violation_data <= violation_ready ? ready_data : stall_data;
   end
 
   // SKID REGISTER
   always_ff @(posedge clk) begin
     if (reset) begin
       skid_valid <= 1'b0;
-    end else if (output_free) begin
-      skid_valid <= skid_valid && log_valid;
-    end else if (log_valid) begin
-      skid_valid <= 1'b1;
+    end else begin
+      skid_valid <= violation_ready ? ready_skid_valid : stall_skid_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (log_valid && (skid_valid || !output_free)) begin
-      skid_record <= log_record;
-    end
+    skid_record <= violation_ready ? ready_skid_record : stall_skid_record;
   end
 
   // The log reads only while the skid register is empty, and a record arrives the cycle after.
