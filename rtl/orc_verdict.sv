@@ -25,7 +25,7 @@ module orc_verdict
   logic [ENTRIES-1:0][126:0] entry;
   logic [ENTRIES-1:0][127:0] entry_record;
   logic [ENTRIES-1:0]        entry_valid;
-  logic [2:0]                head;
+  logic [ENTRIES-1:0]        head;                 // one-hot
   logic [2:0]                tail;
   logic [3:0]                occupancy;
   logic                      lost_pending;
@@ -33,7 +33,6 @@ module orc_verdict
   logic [1:0][127:0]         new_record;
   logic [1:0][36:0]          new_key;
   logic [ENTRIES-1:0][36:0]  entry_key;
-  logic [ENTRIES-1:0]        head_entry;
   logic [1:0][ENTRIES-1:0]   match;
   logic [1:0]                head_match;
   logic [1:0]                other_match;
@@ -78,14 +77,13 @@ module orc_verdict
   for (genvar i = 0; i < ENTRIES; i++) begin : g_compare
     assign entry_record[i] = {entry[i][126:64], 1'b0, entry[i][63:0]};
     assign entry_key[i] = {entry_record[i][V_KIND_MSB:V_KIND_LSB], entry_record[i][V_J_LANE_BIT], entry_record[i][V_J_TIME_MSB:V_J_TIME_LSB]};
-    assign head_entry[i] = head == i[2:0];
     assign match[0][i] = entry_valid[i] && entry_key[i] == new_key[0];
     assign match[1][i] = entry_valid[i] && entry_key[i] == new_key[1];
   end
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_match
-    assign head_match[lane] = |(match[lane] & head_entry);
-    assign other_match[lane] = |(match[lane] & ~head_entry);
+    assign head_match[lane] = |(match[lane] & head);
+    assign other_match[lane] = |(match[lane] & ~head);
     assign any_match[lane] = other_match[lane] || (head_match[lane] && !fifo_take);
   end
 
@@ -130,7 +128,7 @@ module orc_verdict
     logic       data_write;
     logic       claimed;
 
-    assign leaving = fifo_take && head_entry[i];
+    assign leaving = fifo_take && head[i];
     assign increment = {1'b0, match[0][i] && merge[0] && !leaving} + {1'b0, match[1][i] && merge[1] && !leaving};
     assign count_sum = {1'b0, entry_record[i][V_COUNT_MSB:V_COUNT_LSB]} + {7'd0, increment};
 
@@ -162,12 +160,12 @@ module orc_verdict
   // POINTERS
   always_ff @(posedge clk) begin
     if (reset || flush) begin
-      head <= '0;
+      head <= ENTRIES'(1);
       tail <= '0;
       occupancy <= '0;
       lost_pending <= 1'b0;
     end else begin
-      head <= head + {2'd0, fifo_take};
+      head <= fifo_take ? {head[ENTRIES-2:0], head[ENTRIES-1]} : head;
       tail <= tail + {2'd0, insert[0]} + {2'd0, insert[1]};
       occupancy <= occupancy_after_take + {3'd0, insert[0]} + {3'd0, insert[1]};
       lost_pending <= (lost_pending && !insert[0] && !insert[1]) || drop[0] || drop[1];
@@ -175,7 +173,16 @@ module orc_verdict
   end
 
   assign fifo_valid = occupancy != 4'd0;
-  assign fifo_record = entry_record[head];
+
+  // HEAD RECORD
+  // The head is kept one-hot so that its bits select the record directly. A binary head
+  // had to be decoded, and each decoded select drives 128 bits of the log's write data.
+  always_comb begin
+    fifo_record = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      fifo_record = fifo_record | (entry_record[i] & {128{head[i]}});
+    end
+  end
 
   // COUNTS
   always_ff @(posedge clk) begin
