@@ -1258,6 +1258,17 @@ Changes since the freeze:
        paths from the table's staged classes through the waiter classes, the head claims, the lead select and the pops
        to the queues' slot selects, and from the head order's pop selects to the same heads
      - r16
+   * - The logger forms the next value of each of its registers for both levels of ``violation_ready`` from flops
+       and the log's read data, and ready only selects between the two. No change at the ports in any cycle
+     - r16's tree database, global route re-run with per-layer adjustments (r16g): setup at SS -21.9 ps, 53 of the
+       63 failing endpoints at the ``violation_data`` flops, on paths from ``violation_ready`` (500 ps input delay)
+       through the output-free term and the skid select to a buffer tree of fanout 90
+     - r18
+   * - The verdict FIFO's head is one-hot, and its bits select the head record as an AND-OR of the entries without a
+       decode. No change at the ports in any cycle
+     - r16g: setup at SS -18.1 ps, 8 failing endpoints at the log's write data, on paths from the binary head through
+       its decode, four placement buffers in series (about 360 ps) and the 8:1 record select
+     - r18
 
 Mutants, coverage and our own scripts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
