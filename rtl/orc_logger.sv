@@ -20,8 +20,6 @@ module orc_logger (
 
   logic          ready_valid;
   logic [127:0]  ready_data;
-  logic          ready_skid_valid;
-  logic [127:0]  ready_skid_record;
   logic          stall_valid;
   logic [127:0]  stall_data;
   logic          stall_skid_valid;
@@ -32,8 +30,9 @@ module orc_logger (
   // NEXT STATE WITH READY HIGH
   // The ready input arrives late in the cycle, so every register's next value is formed from
   // flops and the log's read data for both levels of ready, and ready only selects between them.
+  // A record never arrives while the skid register holds one, because the log reads only
+  // while it is empty, so with ready high the skid register always empties.
   assign ready_valid = skid_valid || log_valid;
-  assign ready_skid_valid = skid_valid && log_valid;
 
   always_comb begin
     if (skid_valid) begin
@@ -42,14 +41,6 @@ module orc_logger (
       ready_data = log_record;
     end else begin
       ready_data = violation_data;
-    end
-  end
-
-  always_comb begin
-    if (skid_valid && log_valid) begin
-      ready_skid_record = log_record;
-    end else begin
-      ready_skid_record = skid_record;
     end
   end
 
@@ -91,12 +82,12 @@ module orc_logger (
     if (reset) begin
       skid_valid <= 1'b0;
     end else begin
-      skid_valid <= violation_ready ? ready_skid_valid : stall_skid_valid;
+      skid_valid <= violation_ready ? 1'b0 : stall_skid_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    skid_record <= violation_ready ? ready_skid_record : stall_skid_record;
+    skid_record <= violation_ready ? skid_record : stall_skid_record;
   end
 
   // The log reads only while the skid register is empty, and a record arrives the cycle after.
