@@ -228,3 +228,45 @@ hold at the fast corner. Area is standard-cell area from the stage's database, o
      - 
      - 76,134
      - r16_tree_outline.rst
+   * - r16 route
+     - 9102da0, route stage of ef2c6a8
+     - detailed route of r16's global route, stopped at 80% of pass 0 (39 min), following r15b's markers
+     - 
+     - 
+     - 
+     - 
+     - 19,833 at 80% of pass 0
+     - 76,134
+     - r16g_route_layers.rst
+   * - r16g
+     - f6483a2 (RTL), ef2c6a8 and c31e342
+     - global route with per-layer adjustments on r16's tree database, detailed route clean after 17 passes
+       (3 h 32 min), ECO (sizing and hold) not finished in its detailed route
+     - -18.1 (global route, repaired), -65.2 (routed, sign-off extraction)
+     - -0.35 (repaired), -0.69 (routed)
+     - -1.4 (routed, FF; -9.1 at SS)
+     - 0
+     - 0
+     - 76,533
+     - r16g_route_layers.rst
+   * - r17
+     - f6483a2 (RTL), 97cc32a
+     - global route, from an empty build folder
+     - 0.0 (placed, tree), -27.2 (repaired global route)
+     - -0.55
+     - 0.0
+     - 0
+     - 
+     - 76,176
+     - r17_full_flow.rst
+   * - r18
+     - 3538aa9
+     - tree, from an empty build folder (one-hot FIFO head, logger ready select, west edge strip)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - (no record yet)
+

@@ -7,23 +7,20 @@ ordering rules on a 128-bit violation stream. Registers, counters, log and trace
 daisy-chained register ring with its own clock. The block is implemented flat in ASAP7 at a 1.0 GHz core clock, with
 ten SRAM macros.
 
-![orc after the clock tree, hold repair and global route, run r16: three mirrored queue columns (west), window and matrix (middle), trace and log columns (east)](doc/images/orc_tree.png)
+![orc after detailed route and fill, run r16g: three mirrored queue columns (west), window and matrix (middle), trace and log columns (east)](doc/images/orc_routed.png)
 
-The picture is made by `scripts/layout_picture.py` from a DEF of run r16's global-route database (`5_1_global`),
-with standard cells as outlines and macros filled. The sparser strips east of the queue columns and west of the trace
-and log columns are the pin channels, held at half density for hold buffers. The nearly empty piece beside the
-completion queue's odd macro (x = 81 to 93 um, y = 65 to 98 um) lies in that column's channel; why the placer left it
-emptier than the channel beside the even macro was not read.
+The picture is made by `scripts/layout_picture.py` from the DEF of r16g's routed database after the finish stage
+(fill included, before its ECO). The strip beside the completion queue's odd macro holds fill only; why the placer
+left it empty was not read.
 
 ## Targets and results
 
-Figures come from the runs named, recorded in `runs/` with their commits. This README gives the runs up to r16,
-recorded at the commit that adds `runs/r16_tree_outline.rst`. Nothing is signed off. The last design that was routed,
-filled, streamed and signed off as a whole is r11's (r11b: SIGNOFF OPEN, every miss a row of `signoff/pending`).
-Since then the RTL changes listed in the specification's RTL freeze section have taken the repaired global route at
-SS from -402 ps (r11, after routing) over -276.8 ps (r13) and -56.4 ps (r15b) to -18.6 ps, TNS -0.19 ns, with hold met
-and no overflow (r16). r16 also has the fixed outline, mirrored queue columns and a clock tree of 424 ps instead of
-499 ps. It has not been routed in detail. The detailed route of r15b was stopped after 19 passes with 93 markers.
+Figures come from the runs named, recorded in `runs/` with their commits. This README gives the runs up to r16g,
+recorded at the commit that adds `runs/r16g_route_layers.rst`. Nothing is signed off. r16g is the first design routed
+in detail since r11: clean after 17 passes in 3 h 32 min, with sign-off's timing on the routed database before its
+ECO at -65.2 ps setup (43 endpoints) and -9.1 ps hold (one scan input) at SS. The ECO met setup and hold in its own
+timing by sizing and hold buffers, but its detailed route did not finish, and no whole `signoff run` has been made
+since r11b.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -66,11 +63,14 @@ Closed:
 
 Open:
 
-- Not signed off. The sign-off misses in `signoff/pending` are still r11's (setup, hold, slew, clock slew, port
-  buffers). Every RTL and flow change since r11 has to be routed and signed off again. r16 is at global route
-  (-18.6 ps, TNS -0.19 ns at SS, hold met, no overflow) and its detailed route is the next run. A detailed route
-  takes about three hours on eight threads at this size (r11: 2 h 50 min; r15b: stopped after 4 h 47 min and 19 passes
-  with 93 markers left).
+- Not signed off. `signoff/pending` holds r16g's figures for setup, hold and slew (routed, before the ECO) and
+  r11's for clock slew. The next run is r18 (at its tree now: one-hot FIFO head, the logger's ready select and a
+  half-density strip along the west edge), then its detailed route, the ECO, and `make signoff`.
+- The ECO's detailed route works through the whole design (track assignment of every wire and a full first pass,
+  34 minutes for 70% of it on r16g), because the ECO makes the global route again for every net. Keeping the route
+  stage's guides for the untouched nets is the next fix.
+- The route stage's own corner report after extraction disagrees with the ECO's and sign-off's reading of the same
+  parasitics (setup met and hold -59.1 ps against setup -65.2 ps and hold about met); not read yet.
 - Clock tree: 424 ps of insertion at SS in r16 against the specification's 380 ps. Group 0 is the latest group; the
   tree builder pads its register subtree to its leaf-gate subtrees and those registers reach as far as the west
   edge, and the group trim then pads the other four groups to it (without the trim they would be at 386 to 394 ps).
@@ -79,11 +79,11 @@ Open:
 - The mirrored queue columns did not lower the horizontal demand over the stacks (review row 18). They halved the
   floorplan's trial overflow (3,984 to 2,239) and the read data's wire length stayed about the same (29,151 against
   28,352 um). Write staging south of the stacks is not tried.
-- The ECO stage (`make eco`) repairs hold only. On r11 its detailed route took about 45 minutes a pass; setup repair on
-  a routed database stopped with RSZ-0074, whose cause has not been read on a new routed database, since r15b's route
-  did not finish.
-- Repair at placement and global route now keeps 20% slew and 10% capacitance margins, and placement keeps the clock
-  gates from setup repair. Neither has been through a run yet (r16 ran the flow before them).
+- The ECO stage (`make eco`) now sits between detailed route and fill. Its setup repair uses sizing, threshold and pin
+  swaps only, and ran without RSZ-0074 on r16g (42 cells resized, 8 pin swaps, -65.2 ps to met), since buffering
+  planned on the remade global routes caused it.
+- Repair at placement and global route keeps 20% slew and 10% capacitance margins, and placement keeps the clock
+  gates from setup repair (r17 and r18 ran with them; neither has been routed).
 - Other long paths on r11's final database, not read again on a routed database: the select loop (`e3_match` to
   `outstanding`, and to `e4_violating`) and the violation port's read select (`violation_ready` to `violation_data`).
 - CI time: a full `.ci/run` from an empty build folder with an empty HOME, at eight threads with nothing else
@@ -122,7 +122,7 @@ place from `$FLOW_HOME`. Tools: Yosys (with `read_slang`), OpenROAD, Verilator, 
 | `make ci` | The test command: bench on RTL through `signoff`, the flow through global placement with its checks, `signoff --early` on the global placement database, and the floorplan check |
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`, `route`, `finish` | One stage each, into `build/orc/` |
 | `make floorplan-trial` | A trial placement and global route of the floorplan, for the overflow over the macros (outside CI) |
-| `make views` | Hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC by mode |
+| `make views` | Hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC by mode, chain definitions, IR reports of func and shift |
 | `make model` | The Murphi models (outside CI) |
 | `make sim` | The bench on RTL in Verilator, run by hand |
 | `make final-checks` | The project's own scripts (scan shift, shift IR, idle ratio, functional IR, memory test on the netlist with good macros and with a stuck bit, design figures, clock report per corner) on the final database |
