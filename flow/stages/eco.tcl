@@ -55,12 +55,13 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 
 # CHANGED NETS
-# A net whose pins changed, or one of whose cells moved, loses its wires and is
-# routed again.
+# A net whose pins changed, or one of whose cells moved or took another master
+# (its pin shapes differ), loses its wires and is routed again.
 set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists before($name)] && [lindex $before($name) 1] ne [$inst getLocation]} {
+  if {[info exists before($name)] && ([lindex $before($name) 1] ne [$inst getLocation]
+      || [lindex $before($name) 0] ne [[$inst getMaster] getName])} {
     dict set moved $name 1
   }
 }
@@ -92,46 +93,87 @@ puts "ECO nets routed again: [llength $changed]"
 # ROUTE
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_eco_congestion.rpt
 
-# The router can stop on a pin without an access point, also on a net that the
-# ECO did not touch (DRT-1231 on r11's database, a flop's scan enable, after 37
-# minutes). That net loses its wires too, and the router runs again.
-proc eco_detailed_route {} {
+# HELD NETS
+# The router's first three passes cover the whole die even when only a few nets
+# lack wires: with every routed net loaded as its own, r16g's ECO took 34 minutes
+# and 33 GB for 70% of its first pass, about the route stage's own first pass.
+# Every net that the ECO left alone is therefore handed to the router as a
+# special net, its wires copied into special wires and its own wire set aside,
+# so that the router sees it as fixed shapes, routes and checks only the changed
+# nets against it, and the held wire is put back unchanged afterwards.
+proc hold_routed_nets {} {
   set block [ord::get_db_block]
-  for {set round 1} {$round <= 3} {incr round} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::build_dir/reports/5_eco_drc.rpt -verbose 1} message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} {
-      return
+  set held {}
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
     }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if {![llength $pins]} {
-      error $message
-    }
-    foreach {match pin} $pins {
-      set split [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-      if {$inst eq "NULL"} {
-        error "The router named pin $pin, which is not in the database."
+    set wire [$net getWire]
+    set swire [odb::dbSWire_create $net ROUTED]
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          lassign [$shape getViaXY] x y
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+          set box [$shape getBox]
+          odb::dbSBox_create $swire [$shape getTechLayer] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+        }
       }
-      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-      puts "Routed again after DRT-1231: [$net getName]"
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
     }
+    $wire detach
+    # The global route's guides of a held net would point the router at it.
+    $net clearGuides
+    $net setSpecial
+    dict set held [$net getName] $wire
   }
-  error "The ECO's detailed route still stopped after three rounds."
+  return $held
 }
 
-eco_detailed_route
+proc release_routed_nets {held} {
+  set block [ord::get_db_block]
+  dict for {name wire} $held {
+    set net [$block findNet $name]
+    $net destroySWires
+    $net clearSpecial
+    $wire attach $net
+  }
+}
+
+proc eco_detailed_route {} {
+  set held [hold_routed_nets]
+  puts "ECO nets held: [dict size $held]"
+  set failed [catch {detailed_route -output_drc $::build_dir/reports/5_eco_drc.rpt -verbose 1} message]
+  set markers [detailed_route_num_drvs]
+  release_routed_nets $held
+  if {$failed} {
+    error $message
+  }
+  return $markers
+}
+
+set markers [eco_detailed_route]
 if {[check_antennas -report_file $build_dir/reports/5_eco_antennas.rpt] > 0} {
-  repair_antennas -iterations 5
-  eco_detailed_route
+  repair_antennas -iterations 1
+  set markers [eco_detailed_route]
 }
 if {![design_is_routed]} {
   error "The ECO left nets unrouted."
 }
-puts "ECO detailed route markers: [detailed_route_num_drvs]"
+puts "ECO detailed route markers: $markers"
+set handle [open $build_dir/reports/5_eco_markers.rpt w]
+puts $handle "eco_nets_routed [llength $changed]"
+puts $handle "router_markers $markers"
+close $handle
 
 save_stage 5_eco
