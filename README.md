@@ -36,7 +36,7 @@ since r11b.
 | Idle power | standard-cell idle power at most 15% of full load | 13.12% (3.53 of 26.88 mW at TT) over the bench's 10,000-cycle idle interval, r11's final netlist (VCD windows). 7.51% (1.12 of 14.93 mW) on r15's placed netlist from the SAIF dumps, before the clock tree | r11b (`make final-checks`), r15 (`make idle-ratio`) |
 | Clock tree | one insertion delay for the five groups | r11 extracted at SS: group means 459 to 478 ps (spread 22 ps), 88 ps of skew over the core; at FF 249 to 278 ps, 81 ps. r16 after the tree (placement parasitics): mean insertion 423.7 ps at SS, groups within 6.6 ps, register arrivals 383.8 to 477.6 ps; 259.8 ps at FF. Specification's aim about 380 ps | r11b (`make final-checks`), r16 (clock report) |
 | Signal layers | M1 to M7, power on M8 and M9 | grid on M1, M2, M5 to M9; global route without overflow (M2 at 55.8% of capacity); detailed route clean, signals on M2 to M7; `signoff` routing, drc and lvs pass | r11, r11b |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 in control (one more proved equivalent) on the RTL of f6483a2. Earlier draws: 28 of 30, 16 of 20 in control, on the RTL of 7c2601c, of r13 and of r15 | r11b, r13, r15, `make signoff-bench` on f6483a2 (`signoff` mutants) |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 in control (one more proved equivalent) on the RTL of f572f66. Earlier draws: 28 of 30, 18 of 20 in control on the RTL of f6483a2, and 28 of 30, 16 of 20 in control on the RTL of 7c2601c, of r13 and of r15 | r11b, r13, r15, `make signoff-bench` on f6483a2, `signoff` mutants on f572f66 |
 | Coverage | the sign-off bar | 100% of lines and branches; 4 points in constant code not counted | r11b, r13, r15 (`signoff` coverage) |
 | Netlist and layout checks | pass | structure, crossings, grid, ir, gatesim (bench on the synthesized and the final netlist, BIST run included), equiv, rtl, lvs, drc, placement, macros, routing, parasitics, corners, power, sdc, constrained, exceptions, goals pass | r11b |
 | Power at the workload | (input to IR) | 73.4 mW at TT, 44.5 mW of it the macros' estimate. r15 placed, load interval from SAIF: 43.9 mW, 14.9 mW standard cells and 29.0 mW macros at their simulated accesses (estimate) | r11b (`signoff` power), r15 (`make idle-ratio`) |
@@ -98,9 +98,10 @@ Open:
   access a cycle of the heaviest case (specification, Macro accesses under load).
 - The sign-off power and IR checks simulate the workload themselves and take no activity file, so they do not read
   the project's SAIF dumps.
-- Mutant survivors on the RTL of f6483a2, none of them failing the bar: the trace's readout request edge held, the
-  always-on gate's enable with `test_mode` stuck high, and two busy bits that change only power. The specification's
-  mutants section gives the reason for each.
+- Mutant survivors on the RTL of f572f66, none of them failing the bar: the trace's readout request edge held, the
+  always-on gate's enable with `test_mode` stuck high, two busy bits that change only power, and the retire unit's
+  `queued_unknown` reset to 1, a value that lasts only while E4 and the pending-match table are empty. The
+  specification's mutants section gives the reason for each.
 - The checker reads no traffic class, so headers of every class are held to one order. The PCIe ordering rules apply
   within a traffic class, so a device that reorders across classes legally would be reported. The requirements do
   not mention traffic classes.
