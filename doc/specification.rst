@@ -1128,6 +1128,9 @@ Measured on r15's placed netlist (load interval 213.5 to 3,173.5 ns, 2,960 cycle
   mix, because only a header that passes a posted one is a violation, and the steady rate of one violation every two
   cycles that keeps the log busy rests on the posted write of lane 0. Such a mix has not been tried.
 * The macro total under load is 29.0 mW (an estimate), against 48 mW planned.
+* The functional IR takes every macro at one access a cycle at least, so the four regfiles below it count 3 mW each
+  and the macros 32.0 mW together. The whole power is then taken at 1.25 times against a 3% limit per rail, which
+  equals the 2.4% limit at the power itself, since the static drop scales with the current.
 
 Verification
 ------------

@@ -23,11 +23,14 @@ set input_activity 0.5
 set macro_power [dict create fakeregfile_128x64 0.006 fakeram_256x64 0.003]
 set drop_limit_pct 2.4
 
+set power_scale 1.0
+
 # SIMULATED HEAVIEST CASE
 # With IR_LOAD_SAIF set, the cells take the workload's load interval from the
 # netlist simulation instead, and each macro its simulated accesses per cycle
-# at 3 mW an access. A global activity would override every annotated pin, so
-# none is set then.
+# at 3 mW an access, but never less than one access a cycle. A global activity
+# would override every annotated pin, so none is set then. Every instance's
+# power is then taken at 1.25 times, against a 3% limit.
 set ir_report early_ir
 if {[info exists ::env(IR_LOAD_SAIF)] && $::env(IR_LOAD_SAIF) ne ""} {
   source scripts/read_activity.tcl
@@ -36,8 +39,10 @@ if {[info exists ::env(IR_LOAD_SAIF)] && $::env(IR_LOAD_SAIF) ne ""} {
   set ir_rates [macro_accesses]
   set macro_power [dict create]
   dict for {name row} $ir_rates {
-    dict set macro_power $name [expr {1e-3 * $macro_access_mw * [macro_accesses_per_cycle $row]}]
+    dict set macro_power $name [expr {1e-3 * [macro_heaviest_mw $row]}]
   }
+  set power_scale 1.25
+  set drop_limit_pct 3.0
 } else {
   set_power_activity -global -activity $activity -duty 0.5
   set_power_activity -input_ports [get_ports {ingress_* egress_*}] -activity $input_activity -duty 0.5
@@ -103,7 +108,9 @@ dict for {inst power} $liberty_power {
     # set_pdnsim_inst_power replaces the instance's Liberty power, so it is given
     # the sum (an earlier version gave the difference alone, and r03 solved about 14 mW).
     set power [expr {$power + [dict get $added_power $inst]}]
-    set_pdnsim_inst_power -inst [$inst getName] -power $power
+  }
+  if {[dict exists $added_power $inst] || $power_scale != 1.0} {
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr {$power_scale * $power}]
   }
   set box [$inst getBBox]
   set fraction [expr {(([$box xMin] + [$box xMax]) / 2.0 - $core_x0) / $core_width}]
@@ -206,6 +213,7 @@ foreach {region band} $regions {
 }
 puts $handle [format "%-8s %10.2f %10.2f" total [expr {1e3 * $total_cells}] [expr {1e3 * $total_macros}]]
 puts $handle [format "power_mw %.2f at %.2f V, %d bumps, land %.1f um" [expr {1e3 * $total}] $supply [llength $bumps] $bump_land]
+puts $handle [format "analysis_power_mw %.2f, %.2f times the power above" [expr {1e3 * $power_scale * $total}] $power_scale]
 set passed 1
 foreach net {VDD VSS} {
   set percent [expr {100.0 * $drop_mv($net) / (1000.0 * $supply)}]

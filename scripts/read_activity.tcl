@@ -74,10 +74,18 @@ proc macro_accesses_per_cycle {row} {
   return $accesses
 }
 
+# The heaviest case takes every macro at one access a cycle at least, since the
+# queues' regfiles share the taps' two records a cycle and cannot all reach it.
+proc macro_heaviest_mw {row} {
+  global macro_access_mw
+  return [expr {$macro_access_mw * max(1.0, [macro_accesses_per_cycle $row])}]
+}
+
 proc write_macro_table {handle rates} {
   global macro_access_mw
-  puts $handle [format "%-44s %7s %7s %9s %9s" macro write read accesses est_mw]
+  puts $handle [format "%-44s %7s %7s %9s %9s %12s" macro write read accesses est_mw heaviest_mw]
   set total 0.0
+  set heaviest 0.0
   dict for {name row} $rates {
     if {[llength $row] == 2} {
       lassign $row write read
@@ -88,10 +96,12 @@ proc write_macro_table {handle rates} {
     set accesses [macro_accesses_per_cycle $row]
     set power [expr {$macro_access_mw * $accesses}]
     set total [expr {$total + $power}]
-    puts $handle [format "%-44s %7s %7s %9.3f %9.2f" [string map {\\ ""} $name] \
+    set heaviest [expr {$heaviest + [macro_heaviest_mw $row]}]
+    puts $handle [format "%-44s %7s %7s %9.3f %9.2f %12.2f" [string map {\\ ""} $name] \
       [expr {$write eq "-" ? "-" : [format %.3f $write]}] [expr {$read eq "-" ? "-" : [format %.3f $read]}] \
-      $accesses $power]
+      $accesses $power [macro_heaviest_mw $row]]
   }
   puts $handle [format "macro_estimate_mw %.2f" $total]
+  puts $handle [format "macro_heaviest_mw %.2f" $heaviest]
   return [expr {1e-3 * $total}]
 }
