@@ -261,12 +261,13 @@ hold at the fast corner. Area is standard-cell area from the stage's database, o
      - r17_full_flow.rst
    * - r18
      - 3538aa9
-     - tree, from an empty build folder (one-hot FIFO head, logger ready select, west edge strip)
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
-     - (no record yet)
+     - detailed route, from an empty build folder (one-hot FIFO head, logger ready select, west edge strip); 55
+       markers after pass 5
+     - -10.1 (global route, repaired)
+     - -0.01
+     - 0.0
+     - 0
+     - 55 (router, pass 5)
+     - 75,874
+     - r18_routed.rst
 

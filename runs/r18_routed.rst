@@ -1,0 +1,161 @@
+r18: the one-hot FIFO head, the logger's ready select and the west edge strip, routed
+=====================================================================================
+
+r18 ran from an empty build folder with the flow and RTL of 3538aa9 (RTL of f572f66): synthesis to the tree at 6
+threads beside other runs, global route and detailed route at 8 threads. Stage times: synthesis and floorplan 4 min,
+global placement 29 min, placement 5 min, tree 33 min, global route 37 min, detailed route (see below).
+
+Tree and global route
+---------------------
+
+The tree reached the specification's aim without a change to its scripts, since r16's outline and tree settings carry
+over. From the project's clock report after the tree (placement parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - Mean insertion, core registers
+     - 392.1 ps
+     - 240.8 ps
+   * - Spread of the five group means
+     - 6.5 ps
+     - 6.9 ps
+   * - Skew over the core registers
+     - 53.8 ps
+     - 41.9 ps
+   * - Largest clock slew at a register or macro
+     - 56.4 ps
+     - 52.3 ps
+
+The groups part at the trunk's first buffer (88.3 ps at SS) and each has 301 to 308 ps of unshared branch. Hold repair
+after the tree found 3,924 endpoints and inserted 7,333 buffers (r16: 7,730).
+
+Global route with the per-layer adjustments ended without overflow (M2 at 64.4% of its capacity, M3 52.1%, M4 47.9%).
+Setup at SS read -9.8 ps, TNS -26.2 ps, before repair and -10.1 ps, TNS -13.6 ps after it, with hold met at both
+corners (r16g: -18.1 ps, TNS -0.35 ns repaired). Repair inserted 220 buffers on 110 nets for slew and 342 hold
+buffers. The RTL changes for r16g's two worst groups of paths (``violation_ready`` to ``violation_data`` and the FIFO
+head to the log's write data) removed them from the failing set, and the repaired global route was within 2% of the
+period, so detailed routing was started.
+
+Detailed route
+--------------
+
+.. list-table:: Markers after each pass, 8 threads
+   :header-rows: 1
+
+   * - Pass
+     - r16g
+     - r18
+     - r16g time
+     - r18 time
+   * - 0
+     - 31,625
+     - 30,446
+     - 51 min
+     - 50 min
+   * - 1
+     - 5,115
+     - 4,125
+     - 67 min
+     - 69 min
+   * - 2
+     - 4,168
+     - 3,138
+     - 42 min
+     - 42 min
+   * - 3
+     - 574
+     - 155
+     - 20 min
+     - 22 min
+   * - 4
+     - 362
+     - 69
+     - 4 min
+     - 4 min
+   * - 5
+     - 
+     - 55
+     - 
+     - 18 min
+
+The west edge strip removed the markers beside the tap pins: after pass 4 none of r18's 69 markers lie west of
+x = 70 um, where r16g had 313 of 362 in x = 0 to 10 um. r18's last markers are over the completion queue's column
+(x = 70 to 90 um, y = 60 to 110 um): shorts and spacing on M6 and M4 between nets crossing the queue's odd regfile
+and the regfile's own shapes. From pass 5 the router works in its guide-tile mode, which ran on one core (18 min of
+CPU for 18 min), so the last markers cost far more per marker than the first passes.
+
+ECO detailed route at its cause
+-------------------------------
+
+r16g's ECO spent 34 minutes and 33 GB on 70% of its first detailed-route pass for 499 changed nets. The router
+treats an ECO as incremental when nets keep their wires, but its first three passes still cover the whole die with
+every net loaded, and each worker builds its grid and checks every wire in its box, so a pass costs about as much as
+the route stage's own first pass. With 510 nets' wires removed from r16g's routed database and every other net held as
+a special net, the router's first pass reached 10% of its workers in 1 min 29 s on 4 threads, against 2 min 34 s on 8
+threads in the route stage's own first pass.
+
+The ECO stage (7ef7a07) now hands the router only the changed nets. Every routed net that the ECO left alone is turned
+into a special net for the router, its wire shapes copied into special wires and its own wire detached, its guides
+cleared, and after the router it gets its own wire back. Holding and releasing every net of r16g's routed database
+leaves its DEF byte for byte the same. A cell that took another master now counts as changed too, since its pin shapes
+differ; before, only moved cells and changed pin lists did, so r16g's 42 resized cells kept their old wires.
+
+The held first pass still needed about 10 GB at 10% of the die, so it could not run beside r18's detailed route on
+this machine (48 GB) and was stopped by its memory limit twice. The ECO on r18's routed database is its first full
+run.
+
+Route stage's corner report
+---------------------------
+
+The route stage's report after extraction (setup met, hold -59.1 ps at SS and -35.5 ps at FF on r16g) is read without
+wire parasitics. After ``extract_parasitics`` with the one extraction corner, ``report_parasitic_annotation`` gives
+77,833 unannotated drivers, which is every net. After ``read_spef`` of the stage's own SPEF into the slow and fast
+corners the same session reads setup -65.2 ps, TNS -0.97 ns and hold met, the figures of the ECO and of sign-off.
+The route stage will read its SPEF back before its report. That changes the route stage's script and so every later
+stage of a run, so it waits for the next run.
+
+The project's own checks on r16g's routed netlist
+-------------------------------------------------
+
+The final-database scripts ran on the finish of r16g's routed database without its ECO (``build/r16r``), 2 threads
+each beside r18's detailed route, to time them and to read the routed netlist before r18's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+     - Time
+   * - Scan shift
+     - 16 chains flushed, no mismatch
+     - 6 min
+   * - Shift IR
+     - group 0 heaviest (14.8 mW in its 2.5 ns window): 1.37% VDD, 1.51% VSS, limit 3%
+     - 46 min (the traced netlist compile took 26)
+   * - Idle ratio
+     - 11.93% (3.33 of 27.86 mW at TT, standard cells), limit 15%
+     - 37 min
+   * - Functional IR
+     - 71.2 mW analysed (1.25 times 57.0 mW, macros 32.0 mW at one access a cycle at least): 3.53% VDD, 2.79% VSS,
+       limit 3%, over
+     - 10 min
+   * - Memory test
+     - good macros 00000006 in three tests; a stuck read bit in the non-posted queue's odd regfile reads 00000802,
+       that regfile alone
+     - 1 min
+
+The functional drop is worst at the row ends beside the east edge of the completion queue's column (x = 57.5 um,
+y = 96 um, 24.7 mV) and along the same column's pin channels (about 24 mV at y = 60 to 80 and 120 to 140 um). Fed
+along every M9 strap instead of from the bumps the worst is 15.2 mV, so about 60% of the drop is in the grid below M9
+around the queue macros, whose column takes 20 mW in 7,271 um2. The grid there is unchanged since r11. Sign-off's own
+IR check read 1.16% and 1.33% on r11 at 73.4 mW, with its own sources and no 1.25 factor.
+
+Not run
+-------
+
+Fill, GDS, views and sign-off on r18 wait for its detailed route and ECO. The clock report on the final database, the
+four-state reset and the whole ``signoff run`` were not run in this record.

@@ -15,32 +15,32 @@ left it empty was not read.
 
 ## Targets and results
 
-Figures come from the runs named, recorded in `runs/` with their commits. This README gives the runs up to r16g,
-recorded at the commit that adds `runs/r16g_route_layers.rst`. Nothing is signed off. r16g is the first design routed
+Figures come from the runs named, recorded in `runs/` with their commits. This README gives the runs up to r18,
+recorded at the commit that adds `runs/r18_routed.rst`. Nothing is signed off. r16g is the first design routed
 in detail since r11: clean after 17 passes in 3 h 32 min, with sign-off's timing on the routed database before its
-ECO at -65.2 ps setup (43 endpoints) and -9.1 ps hold (one scan input) at SS. The ECO met setup and hold in its own
-timing by sizing and hold buffers, but its detailed route did not finish, and no whole `signoff run` has been made
-since r11b.
+ECO at -65.2 ps setup (43 endpoints) and -9.1 ps hold (one scan input) at SS. r18 (the present RTL and flow from an
+empty build folder) reached its global route at -10.1 ps, TNS -0.01 ns at SS, and its detailed route had 55 markers
+after pass 5. No whole `signoff run` has been made since r11b.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | r11: routed and extracted -402 ps, TNS -351.9 ns, 1,893 endpoints (func, SS), -52 ps at TT. r13: -9.1 ps, TNS -0.05 ns after placement, -86.6 ps after the tree and hold repair, -276.8 ps, TNS -214.0 ns at global route, repaired. r14: no miss after placement (100 ps margin), -55.6 ps, TNS -2.7 ns after the tree, -231.6 ps in a probe global route with overflow left. r15b: -56.4 ps, TNS -6.1 ns, 458 endpoints at global route, repaired. r16: no miss after the tree and hold repair, -18.6 ps, TNS -0.19 ns at global route, repaired | r11b (`signoff` slack), r13, r14, r15b, r16 |
-| Hold, func and shift, SS and FF | closed | r11 routed: -23.1 ps at FF in func, shift and capture (32 to 40 endpoints, scan inputs), -11.0 ps at SS in func, -0.7 ps at SS in shift | r11b (`signoff` slack) |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | r11: routed and extracted -402 ps, TNS -351.9 ns, 1,893 endpoints (func, SS), -52 ps at TT. r13: -9.1 ps, TNS -0.05 ns after placement, -86.6 ps after the tree and hold repair, -276.8 ps, TNS -214.0 ns at global route, repaired. r14: no miss after placement (100 ps margin), -55.6 ps, TNS -2.7 ns after the tree, -231.6 ps in a probe global route with overflow left. r15b: -56.4 ps, TNS -6.1 ns, 458 endpoints at global route, repaired. r16: no miss after the tree and hold repair, -18.6 ps, TNS -0.19 ns at global route, repaired. r16g routed (sign-off extraction, before the ECO): -65.2 ps, TNS -0.69 ns, 43 endpoints. r18: -10.1 ps, TNS -0.01 ns at global route, repaired | r11b (`signoff` slack), r13, r14, r15b, r16, r16g, r18 |
+| Hold, func and shift, SS and FF | closed | r11 routed: -23.1 ps at FF in func, shift and capture (32 to 40 endpoints, scan inputs), -11.0 ps at SS in func, -0.7 ps at SS in shift. r16g routed, before the ECO: -9.1 ps at SS, -1.4 ps at FF in func (one scan input), met in shift and capture | r11b, r16g (`signoff` slack) |
 | Throughput | 2,000 egress headers checked per 1,000 cycles | 2,000 (bench `workload` on RTL) | r11b (`signoff` bench) |
 | Verdict latency | at most 12 cycles | 9 cycles, at most 12 in a three-record burst (bench `stream`) | `make ci` |
 | Cell count | about 48,000 (estimate); sign-off ceiling 96,000 x 1.5 | r11: 60,262 synthesized at `WINDOW_DEPTH = 48`, 71,114 in the final database. r13: 64,731 synthesized, 63,611 after placement. r14: 69,707 synthesized, 78,749 after the tree's hold repair. r15: 68,694 synthesized, 68,659 placed, 77,753 after the tree's hold repair. r16: 67,977 synthesized, 67,325 placed, 76,134 after the tree's hold repair (7,730 hold buffers) | r11b, r13, r14, r15, r16 |
 | Floorplan | 1.6:1 at 52% | r11: 199.476 x 124.740 um (1.599:1), 52.00% at the floorplan, 59.86% final. r13: 204.336 x 127.710 um, 52.00% at the floorplan, 54.78% after placement. From r16 the outline is fixed at 207.360 x 129.870 um (die 28,405 um2): r16 51.85% at the floorplan, 55.36% placed | r11b (`make final-checks`, `signoff` size), r13, r16 |
 | SLVT share | at most 28% of cells | 1.47% in r11's final database | r11b (`make final-checks`) |
-| Functional static IR | at most 2.4% per rail at the heaviest case | r11b: 1.16% VDD, 1.33% VSS at 73.4 mW, worst at a macro clock buffer. r15 placed, with the workload's simulated load activity and the macros at 3 mW an access (estimate): 2.64% VDD, 2.13% VSS at 41.1 mW, worst at the log's low half, over the limit | r11b (`signoff` ir), r15 (`make functional-ir`) |
-| Shift static IR | at most 3% per rail | 2.19% VDD, 1.84% VSS for group 0 (13.1 mW in its 2.5 ns window) on r11's final database | r11b (`make final-checks`) |
-| Idle power | standard-cell idle power at most 15% of full load | 13.12% (3.53 of 26.88 mW at TT) over the bench's 10,000-cycle idle interval, r11's final netlist (VCD windows). 7.51% (1.12 of 14.93 mW) on r15's placed netlist from the SAIF dumps, before the clock tree | r11b (`make final-checks`), r15 (`make idle-ratio`) |
-| Clock tree | one insertion delay for the five groups | r11 extracted at SS: group means 459 to 478 ps (spread 22 ps), 88 ps of skew over the core; at FF 249 to 278 ps, 81 ps. r16 after the tree (placement parasitics): mean insertion 423.7 ps at SS, groups within 6.6 ps, register arrivals 383.8 to 477.6 ps; 259.8 ps at FF. Specification's aim about 380 ps | r11b (`make final-checks`), r16 (clock report) |
+| Functional static IR | at most 2.4% per rail at the heaviest case, or 3% at 1.25 times it | r11b: 1.16% VDD, 1.33% VSS at 73.4 mW, worst at a macro clock buffer. r15 placed, with the workload's simulated load activity and the macros at 3 mW an access (estimate): 2.64% VDD, 2.13% VSS at 41.1 mW, over the limit. r16g routed (before its ECO), macros at one access a cycle at least, 1.25 times 57.0 mW: 3.53% VDD, 2.79% VSS, worst beside the completion queue's column, over the limit | r11b (`signoff` ir), r15, r16g (`make functional-ir` script) |
+| Shift static IR | at most 3% per rail | 2.19% VDD, 1.84% VSS for group 0 (13.1 mW in its 2.5 ns window) on r11's final database. r16g routed: 1.37% VDD, 1.51% VSS for group 0 (14.8 mW) | r11b (`make final-checks`), r16g (shift IR script) |
+| Idle power | standard-cell idle power at most 15% of full load | 13.12% (3.53 of 26.88 mW at TT) over the bench's 10,000-cycle idle interval, r11's final netlist (VCD windows). 7.51% (1.12 of 14.93 mW) on r15's placed netlist from the SAIF dumps, before the clock tree. 11.93% (3.33 of 27.86 mW) on r16g's routed netlist from the SAIF dumps | r11b (`make final-checks`), r15 (`make idle-ratio`), r16g (idle ratio script) |
+| Clock tree | one insertion delay for the five groups | r11 extracted at SS: group means 459 to 478 ps (spread 22 ps), 88 ps of skew over the core; at FF 249 to 278 ps, 81 ps. r16 after the tree (placement parasitics): mean insertion 423.7 ps at SS, groups within 6.6 ps, register arrivals 383.8 to 477.6 ps; 259.8 ps at FF. r18 after the tree: mean 392.1 ps at SS (240.8 at FF), group means within 6.5 ps, 53.8 ps of skew over the core registers. Specification's aim about 380 ps | r11b (`make final-checks`), r16, r18 (clock report) |
 | Signal layers | M1 to M7, power on M8 and M9 | grid on M1, M2, M5 to M9; global route without overflow (M2 at 55.8% of capacity); detailed route clean, signals on M2 to M7; `signoff` routing, drc and lvs pass | r11, r11b |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 in control (one more proved equivalent) on the RTL of f572f66. Earlier draws: 28 of 30, 18 of 20 in control on the RTL of f6483a2, and 28 of 30, 16 of 20 in control on the RTL of 7c2601c, of r13 and of r15 | r11b, r13, r15, `make signoff-bench` on f6483a2, `signoff` mutants on f572f66 |
 | Coverage | the sign-off bar | 100% of lines and branches; 4 points in constant code not counted | r11b, r13, r15 (`signoff` coverage) |
 | Netlist and layout checks | pass | structure, crossings, grid, ir, gatesim (bench on the synthesized and the final netlist, BIST run included), equiv, rtl, lvs, drc, placement, macros, routing, parasitics, corners, power, sdc, constrained, exceptions, goals pass | r11b |
 | Power at the workload | (input to IR) | 73.4 mW at TT, 44.5 mW of it the macros' estimate. r15 placed, load interval from SAIF: 43.9 mW, 14.9 mW standard cells and 29.0 mW macros at their simulated accesses (estimate) | r11b (`signoff` power), r15 (`make idle-ratio`) |
-| Memory test on the netlist | passes on good macros, names a faulty one | r15 placed: three tests read 00000006 over the ring; a stuck read bit in the non-posted queue's odd regfile reads 00000802, that regfile alone | r15 (`make bist-netlist`) |
+| Memory test on the netlist | passes on good macros, names a faulty one | r15 placed and r16g routed: three tests read 00000006 over the ring; a stuck read bit in the non-posted queue's odd regfile reads 00000802, that regfile alone | r15 (`make bist-netlist`), r16g (memory test script) |
 
 ## Status
 
@@ -64,18 +64,24 @@ Closed:
 Open:
 
 - Not signed off. `signoff/pending` holds r16g's figures for setup, hold and slew (routed, before the ECO) and
-  r11's for clock slew. The next run is r18 (at its tree now: one-hot FIFO head, the logger's ready select and a
-  half-density strip along the west edge), then its detailed route, the ECO, and `make signoff`.
-- The ECO's detailed route works through the whole design (track assignment of every wire and a full first pass,
-  34 minutes for 70% of it on r16g), because the ECO makes the global route again for every net. Keeping the route
-  stage's guides for the untouched nets is the next fix.
-- The route stage's own corner report after extraction disagrees with the ECO's and sign-off's reading of the same
-  parasitics (setup met and hold -59.1 ps against setup -65.2 ps and hold about met); not read yet.
-- Clock tree: 424 ps of insertion at SS in r16 against the specification's 380 ps. Group 0 is the latest group; the
-  tree builder pads its register subtree to its leaf-gate subtrees and those registers reach as far as the west
-  edge, and the group trim then pads the other four groups to it (without the trim they would be at 386 to 394 ps).
-  The largest clock slew at a register or macro pin is 70.6 ps at SS (sign-off's 60 ps limit is at TT, not yet read
-  on r16). 7,730 hold buffers after the tree.
+  r11's for clock slew. r18 (one-hot FIFO head, the logger's ready select and a half-density strip along the west
+  edge) reached a repaired global route at -10.1 ps at SS, and its detailed route had 55 markers after pass 5, over
+  the completion queue's column, with the router in its slower single-core guide-tile passes. Its ECO, fill and
+  `make signoff` are next.
+- The ECO now routes only the nets it changed, with every other routed net held as a fixed special net for the
+  router (r16g's ECO had spent 34 minutes and 33 GB on 70% of a full first pass). A short trial on r16g's routed
+  database took about a third of the CPU time for the same share of the first pass, but was stopped twice by its
+  memory limit beside r18's route, so the stage has not yet run to its end.
+- The route stage's own corner report after extraction reads no wire parasitics (every driver unannotated), so its
+  hold misses are not real; the ECO's and sign-off's readings stand. The route stage will read its SPEF back before
+  the report in the next run.
+- Clock tree: r18 after the tree has 392.1 ps of mean insertion at SS and its group means within 6.5 ps, inside the
+  400 ps aimed at. Skew over the core registers is 53.8 ps at SS. 7,333 hold buffers after the tree. Sign-off's clock
+  slew at TT has not been read since r11.
+- The functional IR misses its limit on r16g's routed netlist: 3.53% on VDD at 1.25 times the heaviest case (every
+  macro at one access a cycle at least), worst at the row ends beside the completion queue's column, with 60% of
+  the drop in the grid below M9 there. The grid around the queue columns needs more straps or connections; this
+  changes the floorplan and so waits for the next full run.
 - The mirrored queue columns did not lower the horizontal demand over the stacks (review row 18). They halved the
   floorplan's trial overflow (3,984 to 2,239) and the read data's wire length stayed about the same (29,151 against
   28,352 um). Write staging south of the stacks is not tried.
@@ -95,9 +101,12 @@ Open:
   VDD at the log's low half, 2.13% on VSS, with the project's early IR model. Sign-off's own IR check read 1.16% and
   1.33% on r11's routed design at 73.4 mW. The two models differ and the difference has not been read.
 - The non-posted and completion regfiles are accessed 0.67 to 0.83 times a cycle under the workload, below the one
-  access a cycle of the heaviest case (specification, Macro accesses under load).
+  access a cycle of the heaviest case, because the taps bring two records a cycle into the three queues together
+  (specification, Macro accesses under load). The functional IR takes them at one access a cycle.
 - The sign-off power and IR checks simulate the workload themselves and take no activity file, so they do not read
   the project's SAIF dumps.
+- Issue 13's checks on the final database (SAIF power virus, both IR cases, idle ratio, memory test and scan shift,
+  views, release 1.0) were run on r16g's routed netlist before its ECO, not on a final database.
 - Mutant survivors on the RTL of f572f66, none of them failing the bar: the trace's readout request edge held, the
   always-on gate's enable with `test_mode` stuck high, two busy bits that change only power, and the retire unit's
   `queued_unknown` reset to 1, a value that lasts only while E4 and the pending-match table are empty. The
