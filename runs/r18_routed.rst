@@ -81,12 +81,24 @@ Detailed route
      - 55
      - 
      - 18 min
+   * - 6
+     - 
+     - 53
+     - 
+     - 21 min
 
 The west edge strip removed the markers beside the tap pins: after pass 4 none of r18's 69 markers lie west of
 x = 70 um, where r16g had 313 of 362 in x = 0 to 10 um. r18's last markers are over the completion queue's column
 (x = 70 to 90 um, y = 60 to 110 um): shorts and spacing on M6 and M4 between nets crossing the queue's odd regfile
 and the regfile's own shapes. From pass 5 the router works in its guide-tile mode, which ran on one core (18 min of
-CPU for 18 min), so the last markers cost far more per marker than the first passes.
+CPU for 18 min), so the last markers cost far more per marker than the first passes. Pass 7 was running when the work
+was landed, and the run's routed database was not saved, since the route stage writes it only at the router's end.
+
+The markers' layers point at the queue macros' own grid. Over each regfile the grid adds M5 straps at a 1.08 um pitch
+and M7 straps at 2.7 um, so a net that crosses a queue column has few places to drop from M6, and 21 of the 69
+markers after pass 4 are M6 shorts between signal nets, with V5 cut spacing and M5 end-of-line markers beside them.
+This was read from the grid settings and the marker report, not tried. The completion column is the one nearest the
+window band, so the most nets cross it.
 
 ECO detailed route at its cause
 -------------------------------
@@ -105,7 +117,7 @@ leaves its DEF byte for byte the same. A cell that took another master now count
 differ; before, only moved cells and changed pin lists did, so r16g's 42 resized cells kept their old wires.
 
 The held first pass still needed about 10 GB at 10% of the die, so it could not run beside r18's detailed route on
-this machine (48 GB) and was stopped by its memory limit twice. The ECO on r18's routed database is its first full
+this machine (48 GB) and was stopped by its memory limit twice. The ECO on r18's routed database will be its first full
 run.
 
 Route stage's corner report

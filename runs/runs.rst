@@ -261,13 +261,13 @@ hold at the fast corner. Area is standard-cell area from the stage's database, o
      - r17_full_flow.rst
    * - r18
      - 3538aa9
-     - detailed route, from an empty build folder (one-hot FIFO head, logger ready select, west edge strip); 55
-       markers after pass 5
+     - detailed route, from an empty build folder (one-hot FIFO head, logger ready select, west edge strip); 53
+       markers after pass 6, still running at landing
      - -10.1 (global route, repaired)
      - -0.01
      - 0.0
      - 0
-     - 55 (router, pass 5)
+     - 53 (router, pass 6)
      - 75,874
      - r18_routed.rst
 

@@ -19,8 +19,8 @@ Figures come from the runs named, recorded in `runs/` with their commits. This R
 recorded at the commit that adds `runs/r18_routed.rst`. Nothing is signed off. r16g is the first design routed
 in detail since r11: clean after 17 passes in 3 h 32 min, with sign-off's timing on the routed database before its
 ECO at -65.2 ps setup (43 endpoints) and -9.1 ps hold (one scan input) at SS. r18 (the present RTL and flow from an
-empty build folder) reached its global route at -10.1 ps, TNS -0.01 ns at SS, and its detailed route had 55 markers
-after pass 5. No whole `signoff run` has been made since r11b.
+empty build folder) reached its global route at -10.1 ps, TNS -0.01 ns at SS, and its detailed route had 53 markers
+after pass 6 and was still running at landing, so it has no routed database. No whole `signoff run` has been made since r11b.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -65,8 +65,10 @@ Open:
 
 - Not signed off. `signoff/pending` holds r16g's figures for setup, hold and slew (routed, before the ECO) and
   r11's for clock slew. r18 (one-hot FIFO head, the logger's ready select and a half-density strip along the west
-  edge) reached a repaired global route at -10.1 ps at SS, and its detailed route had 55 markers after pass 5, over
-  the completion queue's column, with the router in its slower single-core guide-tile passes. Its ECO, fill and
+  edge) reached a repaired global route at -10.1 ps at SS. Its detailed route had 53 markers after pass 6, over
+  the completion queue's column (M6 shorts between nets crossing the column, where the queue macros' own grid takes
+  M5 at a 1.08 um pitch), with the router in its slower single-core guide-tile passes, and was still running at
+  landing. The route stage saves only at the router's end, so r18 has no routed database. Its ECO, fill and
   `make signoff` are next.
 - The ECO now routes only the nets it changed, with every other routed net held as a fixed special net for the
   router (r16g's ECO had spent 34 minutes and 33 GB on 70% of a full first pass). A short trial on r16g's routed
