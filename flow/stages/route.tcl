@@ -27,9 +27,12 @@ close $handle
 
 # TIMING
 # Extraction drops the router's patches from the database in memory, so it comes
-# after the save.
+# after the save. Its one extraction corner annotates neither timing corner, so
+# the SPEF is read back into both (r16g's report had read no wires at all).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules_file
 write_spef $build_dir/5_route.spef
+read_spef -corner slow $build_dir/5_route.spef
+read_spef -corner fast $build_dir/5_route.spef
 write_reports 5_route
 report_corner_slack 5_route
