@@ -127,8 +127,8 @@ The route stage's report after extraction (setup met, hold -59.1 ps at SS and -3
 wire parasitics. After ``extract_parasitics`` with the one extraction corner, ``report_parasitic_annotation`` gives
 77,833 unannotated drivers, which is every net. After ``read_spef`` of the stage's own SPEF into the slow and fast
 corners the same session reads setup -65.2 ps, TNS -0.97 ns and hold met, the figures of the ECO and of sign-off.
-The route stage will read its SPEF back before its report. That changes the route stage's script and so every later
-stage of a run, so it waits for the next run.
+The route stage now reads its SPEF back before its report (2cef69a, committed while r18 was in its detailed route
+and not yet run).
 
 The project's own checks on r16g's routed netlist
 -------------------------------------------------

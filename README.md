@@ -75,8 +75,8 @@ Open:
   database took about a third of the CPU time for the same share of the first pass, but was stopped twice by its
   memory limit beside r18's route, so the stage has not yet run to its end.
 - The route stage's own corner report after extraction reads no wire parasitics (every driver unannotated), so its
-  hold misses are not real; the ECO's and sign-off's readings stand. The route stage will read its SPEF back before
-  the report in the next run.
+  hold misses are not real; the ECO's and sign-off's readings stand. The route stage now reads its SPEF back before
+  the report; no run has used it yet.
 - Clock tree: r18 after the tree has 392.1 ps of mean insertion at SS and its group means within 6.5 ps, inside the
   400 ps aimed at. Skew over the core registers is 53.8 ps at SS. 7,333 hold buffers after the tree. Sign-off's clock
   slew at TT has not been read since r11.
