@@ -126,7 +126,7 @@ Route stage's corner report
 The route stage's report after extraction (setup met, hold -59.1 ps at SS and -35.5 ps at FF on r16g) is read without
 wire parasitics. After ``extract_parasitics`` with the one extraction corner, ``report_parasitic_annotation`` gives
 77,833 unannotated drivers, which is every net. After ``read_spef`` of the stage's own SPEF into the slow and fast
-corners the same session reads setup -65.2 ps, TNS -0.97 ns and hold met, the figures of the ECO and of sign-off.
+corners the same OpenROAD run reads setup -65.2 ps, TNS -0.97 ns and hold met, the figures of the ECO and of sign-off.
 The route stage now reads its SPEF back before its report (2cef69a, committed while r18 was in its detailed route
 and not yet run).
 
