@@ -107,8 +107,8 @@ Open:
   (specification, Macro accesses under load). The functional IR takes them at one access a cycle.
 - The sign-off power and IR checks simulate the workload themselves and take no activity file, so they do not read
   the project's SAIF dumps.
-- The checks on the final database (SAIF power virus, both IR cases, idle ratio, memory test and scan shift,
-  views, release 1.0) were run on r16g's routed netlist before its ECO, not on a final database.
+- The checks on the final database (SAIF power virus, both IR cases, idle ratio, memory test and scan shift) were
+  run on r16g's routed netlist before its ECO, not on a final database. The views and release 1.0 wait for one.
 - Mutant survivors on the RTL of f572f66, none of them failing the bar: the trace's readout request edge held, the
   always-on gate's enable with `test_mode` stuck high, two busy bits that change only power, and the retire unit's
   `queued_unknown` reset to 1, a value that lasts only while E4 and the pending-match table are empty. The
