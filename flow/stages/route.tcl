@@ -9,10 +9,17 @@ if {![grt::have_routes]} {
 # DETAILED ROUTE
 # The router keeps to the layers that set_layers gave. Its markers are written
 # every second iteration, because at this size one iteration takes up to an hour.
-detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -drc_report_iter_step 2 -verbose 1
+# It stops after five passes: r18's passes 0 to 4 took 30,446 markers to 69 in
+# three hours on eight threads, and its passes 5 and 6 ran on one core for 38
+# minutes to reach 53. The markers left are the ECO stage's: it reroutes their
+# nets with every other net held (flow/stages/eco.tcl).
+set route_passes 5
+detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -drc_report_iter_step 2 \
+  -droute_end_iter $route_passes -verbose 1
 if {[check_antennas -report_file $build_dir/reports/5_route_antennas.rpt] > 0} {
   repair_antennas -iterations 5
-  detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -verbose 1
+  detailed_route -output_drc $build_dir/reports/5_route_drc.rpt \
+    -droute_end_iter $route_passes -verbose 1
 }
 if {![design_is_routed]} {
   error "Detailed routing left nets unrouted."
