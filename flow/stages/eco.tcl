@@ -82,6 +82,28 @@ foreach net [$block getNets] {
     lappend changed $net
   }
 }
+# ROUTER MARKERS
+# The route stage stops with markers left, and every signal net that one of them
+# names is routed again here as well.
+set marker_nets {}
+set handle [open $build_dir/reports/5_route_drc.rpt]
+foreach line [split [read $handle] \n] {
+  foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "Marker net $name is not in the routed database."
+    }
+    if {[$net getSigType] ni {POWER GROUND} && ![dict exists $marker_nets $name]} {
+      dict set marker_nets $name 1
+      if {$net ni $changed} {
+        lappend changed $net
+      }
+    }
+  }
+}
+close $handle
+puts "ECO nets named by the router's markers: [dict size $marker_nets]"
+
 foreach net $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -173,6 +195,7 @@ if {![design_is_routed]} {
 puts "ECO detailed route markers: $markers"
 set handle [open $build_dir/reports/5_eco_markers.rpt w]
 puts $handle "eco_nets_routed [llength $changed]"
+puts $handle "route_marker_nets [dict size $marker_nets]"
 puts $handle "router_markers $markers"
 close $handle
 
