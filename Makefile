@@ -181,16 +181,20 @@ design-figures: $(FLOW_BUILD)/3_place.odb
 # OWN CHECKS ON THE FINAL DATABASE
 # The same scripts on the routed design, with the extracted parasitics for the clock
 # report. The idle ratio and the functional IR share the workload's SAIF dumps, and
-# the memory test runs on good macros and with a stuck bit. Every part runs even
-# when an earlier one misses.
+# the memory test runs on good macros and with a stuck bit. The IR verdicts are the
+# exit status of the scripts that wrote the IR views. Every part runs even when an
+# earlier one misses.
 .PHONY: final-checks
-final-checks: $(FLOW_BUILD)/6_final.gds $(VIEWS)/$(FLOW_BLOCK).spef
+final-checks: $(FLOW_BUILD)/6_final.gds $(VIEWS)/$(FLOW_BLOCK).spef \
+  $(VIEWS)/$(FLOW_BLOCK)_func_ir.rpt $(VIEWS)/$(FLOW_BLOCK)_shift_ir.rpt
 	@mkdir -p $(LOGS)
 	status=0; \
 	SCAN_STAGE=6_final scripts/scan_shift.sh || status=1; \
-	IR_STAGE=6_final scripts/shift_ir.sh || status=1; \
+	for mode in shift func; do \
+	  grep FIGURE $(LOGS)/6_final_$${mode}_ir.log || echo "no IR figure in $(LOGS)/6_final_$${mode}_ir.log"; \
+	  [[ $$(cat $(VIEWS)/$(FLOW_BLOCK)_$${mode}_ir.status 2>/dev/null) == 0 ]] || { echo "$$mode IR missed or did not run"; status=1; }; \
+	done; \
 	POWER_STAGE=6_final scripts/idle_ratio.sh || status=1; \
-	IR_STAGE=6_final scripts/functional_ir.sh || status=1; \
 	BIST_STAGE=6_final scripts/bist_netlist.sh || status=1; \
 	FIGURES_STAGE=6_final $(OPENROAD) -log $(LOGS)/design_figures_final.log scripts/design_figures.tcl || status=1; \
 	for corner in ss ff; do \

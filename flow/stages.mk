@@ -88,13 +88,20 @@ $(VIEWS)/$(FLOW_BLOCK)_%.sdc: $(VIEWS)/$(FLOW_BLOCK).spef
 	VIEW=sdc_$* $(OPENROAD) -log $(LOGS)/6_views_sdc_$*.log flow/stages/views.tcl
 
 # The IR reports of both modes on the final database. The view is written even
-# when the drop is over the limit, and the script's verdict stays in final-checks.
+# when the drop is over the limit. The script's exit status is kept beside it for
+# final-checks, which gives the verdict without running the analysis again.
 $(VIEWS)/$(FLOW_BLOCK)_func_ir.rpt: $(FLOW_BUILD)/6_final.gds
-	@mkdir -p $(VIEWS)
-	IR_STAGE=6_final scripts/functional_ir.sh || true
+	@mkdir -p $(VIEWS) $(LOGS)
+	rm -f $(VIEWS)/$(FLOW_BLOCK)_func_ir.status
+	IR_STAGE=6_final scripts/functional_ir.sh > $(LOGS)/6_final_func_ir.log 2>&1 && status=0 || status=$$?; \
+	echo $$status > $(VIEWS)/$(FLOW_BLOCK)_func_ir.status
+	cat $(LOGS)/6_final_func_ir.log
 	cp $(FLOW_BUILD)/reports/functional_ir.rpt $@
 
 $(VIEWS)/$(FLOW_BLOCK)_shift_ir.rpt: $(FLOW_BUILD)/6_final.gds
-	@mkdir -p $(VIEWS)
-	IR_STAGE=6_final scripts/shift_ir.sh || true
+	@mkdir -p $(VIEWS) $(LOGS)
+	rm -f $(VIEWS)/$(FLOW_BLOCK)_shift_ir.status
+	IR_STAGE=6_final scripts/shift_ir.sh > $(LOGS)/6_final_shift_ir.log 2>&1 && status=0 || status=$$?; \
+	echo $$status > $(VIEWS)/$(FLOW_BLOCK)_shift_ir.status
+	cat $(LOGS)/6_final_shift_ir.log
 	cp $(FLOW_BUILD)/reports/shift_ir.rpt $@
