@@ -138,14 +138,23 @@ signoff: finish views
 # CONTINUOUS INTEGRATION
 # Every part runs even when an earlier one fails, so that one landing shows all misses.
 # The bench, mutants and coverage share no file with the flow, so they run beside it.
-# The flow stops at global placement, whose database the placement checks read.
+# The flow stops at global placement, whose database the three checks then read side
+# by side (about 3, 8 and 0.5 minutes).
+ci_checks := ci-place early check-floorplan
 ci:
 	@mkdir -p $(LOGS)
 	status=0; \
 	$(MAKE) signoff-bench > $(LOGS)/ci_signoff_bench.log 2>&1 & bench=$$!; \
-	$(MAKE) ci-place CHECK_STAGE=3_1_global_place || status=1; \
-	$(MAKE) early CHECK_STAGE=3_1_global_place || status=1; \
-	$(MAKE) check-floorplan CHECK_STAGE=3_1_global_place || status=1; \
+	jobs=""; \
+	if $(MAKE) $(FLOW_BUILD)/3_1_global_place.odb; then \
+	  for check in $(ci_checks); do \
+	    $(MAKE) $$check CHECK_STAGE=3_1_global_place > $(LOGS)/ci_$$check.log 2>&1 & jobs="$$jobs $$!"; \
+	  done; \
+	else \
+	  echo "global placement failed, so its checks did not run"; status=1; \
+	fi; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	for check in $(ci_checks); do [[ -f $(LOGS)/ci_$$check.log ]] && cat $(LOGS)/ci_$$check.log; done; \
 	wait $$bench || status=1; \
 	cat $(LOGS)/ci_signoff_bench.log; \
 	exit $$status
