@@ -990,6 +990,24 @@ M8 and M9 carry power only, so they are nearly solid interleaved VDD and VSS str
 straps under its land. Below them come M7, M6 and M5 straps and the M1 and M2 rails. The grid is denser over the queue
 regfiles, which draw about 6 mW in 281 um2 each.
 
+Two places needed more than the regular grid on r16r's routed database (functional IR at 1.25 times the heaviest
+case, 24.7 mV or 3.53% on VDD):
+
+* Rows that end at a queue column's pin edge are fed from the east only. Beside the middle column the first core M5
+  pair lies 4.6 um from the row ends, and a macro clock buffer there saw 24.7 mV against 12 mV on the rails above and
+  below. Where the first pair is more than half the M5 pitch (2.7 um) from a column's row ends, one more M5 pair is
+  laid at them, so that no rail end is farther from a strap than a rail in the grid's interior. Of the three columns
+  only the middle one meets that rule (1.3 and 2.4 um for the others), which also keeps the completion queue's pin
+  channel free of new straps.
+* The violation log's SRAMs at the east edge lie about 40 um from the nearest bump, with no bump column east of
+  x = 160 um. With the row-end pair alone they became the worst place (22.7 mV). They get the regfiles' M5 at a
+  1.08 um pitch, joined to M6. About 100 M5 tracks over the log column go to power, in the east band, away from the
+  queue stacks.
+
+With both, the same database and activity read 19.8 mV (2.83%) on VDD and 15.7 mV (2.24%) on VSS, worst at the log's
+low SRAM. That leaves 1.2 mV, and the row-end spot follows where placement puts the macro clock buffers, so the next
+routed database is read again.
+
 The shift case takes the heaviest group's energy per shift over its 2.5 ns window and is held to 3% per rail on the same
 grid and feed points. The shift IR script gives that figure.
 

@@ -76,6 +76,8 @@ set grid_m8 {width 1.6 spacing 1.0 pitch 5.2 offset 0.6}
 set grid_m9 {width 1.6 spacing 1.0 pitch 5.2 offset 0.6}
 set queue_grid_m5 {width 0.12 spacing 0.072 pitch 1.08 offset 0.3}
 set queue_grid_m7 {width 0.544 spacing 0.224 pitch 2.7 offset 0.5}
+set log_grid_m5 {width 0.12 spacing 0.072 pitch 1.08 offset 0.3}
+set log_macros {^u_violation_log\.}     ;# the log pair at the east edge, 40 um from the nearest bump
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
 

@@ -126,6 +126,32 @@ foreach layer {M5 M6 M7 M8 M9} {
   add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
     -pitch [dict get $strap pitch] -offset [dict get $strap offset]
 }
+
+# ROW-END STRAPS
+# Rows that end at a queue column's pin edge are fed from the east only. Where the
+# first core M5 pair lies more than half a pitch from the row ends, one more pair
+# is laid at them, so that no rail end is farther from a strap than a rail in the
+# grid's interior. r16r's macro clock buffer at the row ends beside the middle
+# column, 4.6 um from the first pair, saw 24.7 mV against 12 mV on the rails
+# above and below.
+set m5_pitch [dict get $grid_m5 pitch]
+set m5_first [expr {$core_x0 + [dict get $grid_m5 offset]}]
+set row_ends {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $queue_macro} {
+    lappend row_ends [expr {[[$inst getBBox] xMax] / double($dbu) + [lindex $macro_halo 0]}]
+  }
+}
+foreach row_end [lsort -unique -real $row_ends] {
+  set gap [expr {fmod($m5_pitch - fmod($row_end - $m5_first, $m5_pitch), $m5_pitch)}]
+  if {$gap > $m5_pitch / 2.0} {
+    puts [format "Row-end M5 pair at %.3f um, %.2f um from the first core pair" $row_end $gap]
+    add_pdn_stripe -grid core -layer M5 -width [dict get $grid_m5 width] -spacing [dict get $grid_m5 spacing] \
+      -pitch $m5_pitch -number_of_straps 1 \
+      -offset [expr {$row_end + [dict get $grid_m5 width] - $core_x0}]
+  }
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -144,8 +170,27 @@ add_pdn_connect -grid queue_macros -layers {M5 M6}
 add_pdn_connect -grid queue_macros -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 add_pdn_connect -grid queue_macros -layers {M7 M8}
 
-define_pdn_grid -name record_macros -macro -cells $record_macro -grid_over_boundary -voltage_domains CORE
-add_pdn_connect -grid record_macros -layers {M4 M5}
+# The log pair at the east edge is the farthest macro from a bump, so it gets
+# its own M5 like the regfiles (r16r: 22.7 mV there with the row-end straps).
+set log_instances {}
+set trace_instances {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $record_macro} {
+    if {[regexp $log_macros [$inst getName]]} {
+      lappend log_instances [$inst getName]
+    } else {
+      lappend trace_instances [$inst getName]
+    }
+  }
+}
+define_pdn_grid -name trace_macros -macro -instances $trace_instances -grid_over_boundary -voltage_domains CORE
+add_pdn_connect -grid trace_macros -layers {M4 M5}
+
+define_pdn_grid -name log_macros -macro -instances $log_instances -grid_over_boundary -voltage_domains CORE
+add_pdn_stripe -grid log_macros -layer M5 -width [dict get $log_grid_m5 width] -spacing [dict get $log_grid_m5 spacing] \
+  -pitch [dict get $log_grid_m5 pitch] -offset [dict get $log_grid_m5 offset]
+add_pdn_connect -grid log_macros -layers {M4 M5}
+add_pdn_connect -grid log_macros -layers {M5 M6}
 
 pdngen
 
