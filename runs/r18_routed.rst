@@ -160,14 +160,79 @@ each beside r18's detailed route, to time them and to read the routed netlist be
        that regfile alone
      - 1 min
 
-The functional drop is worst at the row ends beside the east edge of the completion queue's column (x = 57.5 um,
-y = 96 um, 24.7 mV) and along the same column's pin channels (about 24 mV at y = 60 to 80 and 120 to 140 um). Fed
+The functional drop is worst at the row ends beside the east edge of the middle (non-posted) queue column (x = 57.5
+um, y = 96 um, 24.7 mV), where the rails are fed from one side only (``runs/r19_power_grid.rst``). Fed
 along every M9 strap instead of from the bumps the worst is 15.2 mV, so about 60% of the drop is in the grid below M9
 around the queue macros, whose column takes 20 mW in 7,271 um2. The grid there is unchanged since r11. Sign-off's own
 IR check read 1.16% and 1.33% on r11 at 73.4 mW, with its own sources and no 1.25 factor.
 
+Second detailed route, five passes
+----------------------------------
+
+The route stage was run again from r18's saved global route with the flow of d373dfe: the router stops after five
+passes (``-droute_end_iter 5``), its SPEF is read back into both corners before the report, and the ECO stage reroutes
+every signal net named in the route's last marker report. At a fixed thread count the router repeats itself, and passes
+0 to 4 gave the same 30,446, 4,125, 3,138, 155 and 69 markers as the first route. The router then ran one more pass
+of its own in guide-tile mode (``Start 5th guides tiles iteration``, 18 min on one core), which the end iteration does
+not stop, and ended with 55 markers after 3 h 18 min (peak 33.2 GB).
+
+.. code-block:: text
+
+   Detailed route markers: 55
+   setup_slow_wns_ps -38.0
+   setup_slow_tns_ps -339.6
+   hold_slow_wns_ps 0.0
+   hold_fast_wns_ps 0.0
+
+With the wires read (the SPEF back in both corners) the routed database reads -38.0 ps and TNS -0.34 ns at SS, against
+-10.1 ps at global route, worst at a clock gate's enable (``_118469_/ENA``), the interrupt counter's increment and
+the retire unit's key compare, and hold met at both corners before the ECO.
+
+ECO on the routed database
+--------------------------
+
+The ECO (``make eco``, 8 threads) is the held-net stage's first full run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Slew and capacitance
+     - 7 slew violations, 4 buffers on 7 nets
+   * - Setup (sizing, threshold and pin swaps)
+     - 40 endpoints, 21 cells resized (16 threshold swaps), one pin swap; -38.0 ps to met in the ECO's own timing
+   * - Hold
+     - 254 endpoints under the margin, 257 buffers; none left over
+   * - Nets routed again
+     - 615, of which 45 named by the route's markers; 76,723 held
+   * - Router, pass 0
+     - 11 min 10 s, 1,072 markers, 27.7 GB peak (the route stage's pass 0: 50 min)
+   * - Router, passes 1 to 3
+     - 145, 114, 33 markers (11.5 min, 1 min, 1 min)
+   * - Router, tile passes 4 to 16
+     - 30, 25, 25, 13, 12, 12, 12, 10, ..., 9 markers, 1 to 2 min each on one or two cores
+
+Holding the untouched nets made the ECO's first pass 4.5 times faster than the route stage's, but not lighter: the
+held nets' shapes fill the router's memory as wires do. The last markers again sit where the route's were, and the
+router's tile passes take them down by about one a pass. The stage was still in its pass 16 with 9 markers when this
+record was written, and will not end before the work is landed, so r18 has no ECO database, fill or GDS.
+
+Where the crossing demand is
+----------------------------
+
+The global route's guides in r18's database give the M6 demand over the completion queue's column. Counted at its
+middle (x = 76.7 um) in 2 um bands of y, 13 to 36 net guides (26 on average) cross each band from the column's foot
+(y = 64.75 um) to the core's north edge, against 31 M6 tracks in 2 um at the 64 nm pitch, less the grid's M6 straps.
+The column is nearly full along its whole height, not only where the markers are. Over a queue stack M6 is the only horizontal signal layer, and every net
+between the two western columns' pins and the window band crosses the completion column. The markers gather at the
+column's two edges (x = 72.5 and 80.8 um), where crossing nets drop from M6 past the dense M5 of the regfile grid, and
+at the odd regfile's pins. A floorplan that gives the crossing nets a horizontal channel through the stacks (a gap
+between the even and odd regfiles of each column, where M2 and M4 are free) would take most of that demand off M6.
+This was read from the guides, not tried.
+
 Not run
 -------
 
-Fill, GDS, views and sign-off on r18 wait for its detailed route and ECO. The clock report on the final database, the
+Fill, GDS, views and sign-off on r18 wait for an ECO database. The clock report on the final database, the
 four-state reset and the whole ``signoff run`` were not run in this record.

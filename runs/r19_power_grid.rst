@@ -96,3 +96,46 @@ Not checked
   database is read again with the functional IR script.
 * Moving the bump lattice would help the east edge more than any grid below M8, but the lattice is the package's, so
   it was not tried.
+
+Run to global route
+-------------------
+
+r19 ran with the grid above from r18's synthesized netlist (same RTL and synthesis settings) through global route at
+8 threads, beside r18's detailed route (2 h 6 min):
+
+.. code-block:: text
+
+   Row-end M5 pair at 57.422 um, 4.44 um from the first core pair
+   [WARNING PDN-0110] No via inserted between M4 and M5 ... (110 over the log SRAMs)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r18
+     - r19
+   * - Cells after placement
+     - 66,905
+     - 66,843
+   * - Mean insertion at SS, group spread
+     - 392.1 ps, 6.5 ps
+     - 391.2 ps, 9.8 ps
+   * - Skew over the core registers at SS
+     - 53.8 ps
+     - 56.9 ps
+   * - Global route overflow
+     - 0
+     - 0 (M5 at 24.6%, M6 at 36.1% of capacity)
+   * - Setup at SS before and after repair
+     - -9.8 ps, -10.1 ps (TNS -0.01 ns)
+     - -4.6 ps, -10.0 ps (TNS -0.02 ns)
+   * - Hold at SS and FF
+     - met
+     - met
+   * - Cells after global route
+     - 75,874
+     - 75,665
+
+The repaired global route is within 2% of the period with no overflow, so r19's detailed route can start from its
+saved global route (``make route FLOW_BUILD=build/r19``). The new straps changed neither the tree nor the global
+route's figures beyond run-to-run noise. The functional IR of r19 needs its routed database and was not run.

@@ -270,4 +270,25 @@ hold at the fast corner. Area is standard-cell area from the stage's database, o
      - 53 (router, pass 6)
      - 75,874
      - r18_routed.rst
+   * - r18, second route
+     - d373dfe
+     - detailed route of five passes from r18's global route, 55 markers; ECO (615 nets routed again, 76,723 held)
+       at 9 markers in its router's pass 16, stopped at landing
+     - -38.0 (routed, extracted), met in the ECO's timing
+     - -0.34
+     - 0.0
+     - 
+     - 55 (route), 9 (ECO, pass 16)
+     - 75,879 (routed)
+     - r18_routed.rst
+   * - r19
+     - a89979a
+     - global route (row-end M5 pair, M5 over the violation log)
+     - -10.0 (global route, repaired)
+     - -0.02
+     - 0.0
+     - 0
+     - 
+     - 75,665
+     - r19_power_grid.rst
 

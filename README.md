@@ -15,23 +15,25 @@ left it empty was not read.
 
 ## Targets and results
 
-Figures come from the runs named, recorded in `runs/` with their commits. This README gives the runs up to r18,
-recorded at the commit that adds `runs/r18_routed.rst`. Nothing is signed off. r16g is the first design routed
-in detail since r11: clean after 17 passes in 3 h 32 min, with sign-off's timing on the routed database before its
-ECO at -65.2 ps setup (43 endpoints) and -9.1 ps hold (one scan input) at SS. r18 (the present RTL and flow from an
-empty build folder) reached its global route at -10.1 ps, TNS -0.01 ns at SS, and its detailed route had 53 markers
-after pass 6 and was still running at landing, so it has no routed database. No whole `signoff run` has been made since r11b.
+Figures come from the runs named, recorded in `runs/` with their commits. This README gives the runs up to r19,
+recorded at the commit that adds r19's run to `runs/r19_power_grid.rst`. Nothing is signed off. r16g is the first
+design routed in detail since r11: clean after 17 passes in 3 h 32 min, with sign-off's timing on the routed database
+before its ECO at -65.2 ps setup (43 endpoints) and -9.1 ps hold (one scan input) at SS. r18 (the present RTL from an
+empty build folder) was routed in five passes to 55 markers, at -38.0 ps and TNS -0.34 ns at SS with its wires read,
+and its ECO's router was at 9 markers when the work was landed, so it has no ECO database or GDS. r19 (the present
+flow, with more power grid at two places) reached its global route at -10.0 ps with no overflow; its detailed route is
+next. No whole `signoff run` has been made since r11b.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | r11: routed and extracted -402 ps, TNS -351.9 ns, 1,893 endpoints (func, SS), -52 ps at TT. r13: -9.1 ps, TNS -0.05 ns after placement, -86.6 ps after the tree and hold repair, -276.8 ps, TNS -214.0 ns at global route, repaired. r14: no miss after placement (100 ps margin), -55.6 ps, TNS -2.7 ns after the tree, -231.6 ps in a probe global route with overflow left. r15b: -56.4 ps, TNS -6.1 ns, 458 endpoints at global route, repaired. r16: no miss after the tree and hold repair, -18.6 ps, TNS -0.19 ns at global route, repaired. r16g routed (sign-off extraction, before the ECO): -65.2 ps, TNS -0.69 ns, 43 endpoints. r18: -10.1 ps, TNS -0.01 ns at global route, repaired | r11b (`signoff` slack), r13, r14, r15b, r16, r16g, r18 |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | r11: routed and extracted -402 ps, TNS -351.9 ns, 1,893 endpoints (func, SS), -52 ps at TT. r13: -9.1 ps, TNS -0.05 ns after placement, -86.6 ps after the tree and hold repair, -276.8 ps, TNS -214.0 ns at global route, repaired. r14: no miss after placement (100 ps margin), -55.6 ps, TNS -2.7 ns after the tree, -231.6 ps in a probe global route with overflow left. r15b: -56.4 ps, TNS -6.1 ns, 458 endpoints at global route, repaired. r16: no miss after the tree and hold repair, -18.6 ps, TNS -0.19 ns at global route, repaired. r16g routed (sign-off extraction, before the ECO): -65.2 ps, TNS -0.69 ns, 43 endpoints. r18: -10.1 ps, TNS -0.01 ns at global route, repaired; -38.0 ps, TNS -0.34 ns routed (route stage's extraction), met in its ECO's own timing after 21 cells were resized. r19: -10.0 ps, TNS -0.02 ns at global route, repaired | r11b (`signoff` slack), r13, r14, r15b, r16, r16g, r18, r19 |
 | Hold, func and shift, SS and FF | closed | r11 routed: -23.1 ps at FF in func, shift and capture (32 to 40 endpoints, scan inputs), -11.0 ps at SS in func, -0.7 ps at SS in shift. r16g routed, before the ECO: -9.1 ps at SS, -1.4 ps at FF in func (one scan input), met in shift and capture | r11b, r16g (`signoff` slack) |
 | Throughput | 2,000 egress headers checked per 1,000 cycles | 2,000 (bench `workload` on RTL) | r11b (`signoff` bench) |
 | Verdict latency | at most 12 cycles | 9 cycles, at most 12 in a three-record burst (bench `stream`) | `make ci` |
 | Cell count | about 48,000 (estimate); sign-off ceiling 96,000 x 1.5 | r11: 60,262 synthesized at `WINDOW_DEPTH = 48`, 71,114 in the final database. r13: 64,731 synthesized, 63,611 after placement. r14: 69,707 synthesized, 78,749 after the tree's hold repair. r15: 68,694 synthesized, 68,659 placed, 77,753 after the tree's hold repair. r16: 67,977 synthesized, 67,325 placed, 76,134 after the tree's hold repair (7,730 hold buffers) | r11b, r13, r14, r15, r16 |
 | Floorplan | 1.6:1 at 52% | r11: 199.476 x 124.740 um (1.599:1), 52.00% at the floorplan, 59.86% final. r13: 204.336 x 127.710 um, 52.00% at the floorplan, 54.78% after placement. From r16 the outline is fixed at 207.360 x 129.870 um (die 28,405 um2): r16 51.85% at the floorplan, 55.36% placed | r11b (`make final-checks`, `signoff` size), r13, r16 |
 | SLVT share | at most 28% of cells | 1.47% in r11's final database | r11b (`make final-checks`) |
-| Functional static IR | at most 2.4% per rail at the heaviest case, or 3% at 1.25 times it | r11b: 1.16% VDD, 1.33% VSS at 73.4 mW, worst at a macro clock buffer. r15 placed, with the workload's simulated load activity and the macros at 3 mW an access (estimate): 2.64% VDD, 2.13% VSS at 41.1 mW, over the limit. r16g routed (before its ECO), macros at one access a cycle at least, 1.25 times 57.0 mW: 3.53% VDD, 2.79% VSS, worst beside the completion queue's column, over the limit | r11b (`signoff` ir), r15, r16g (`make functional-ir` script) |
+| Functional static IR | at most 2.4% per rail at the heaviest case, or 3% at 1.25 times it | r11b: 1.16% VDD, 1.33% VSS at 73.4 mW, worst at a macro clock buffer. r15 placed, with the workload's simulated load activity and the macros at 3 mW an access (estimate): 2.64% VDD, 2.13% VSS at 41.1 mW, over the limit. r16g routed (before its ECO), macros at one access a cycle at least, 1.25 times 57.0 mW: 3.53% VDD, 2.79% VSS, worst at the row ends beside the middle (non-posted) queue column, over the limit. The same database with its grid rebuilt as r19's (row-end M5 pair, M5 over the violation log): 2.83% VDD, 2.24% VSS, within the limit | r11b (`signoff` ir), r15, r16g (`make functional-ir` script), r19 grid on r16g's routed database |
 | Shift static IR | at most 3% per rail | 2.19% VDD, 1.84% VSS for group 0 (13.1 mW in its 2.5 ns window) on r11's final database. r16g routed: 1.37% VDD, 1.51% VSS for group 0 (14.8 mW) | r11b (`make final-checks`), r16g (shift IR script) |
 | Idle power | standard-cell idle power at most 15% of full load | 13.12% (3.53 of 26.88 mW at TT) over the bench's 10,000-cycle idle interval, r11's final netlist (VCD windows). 7.51% (1.12 of 14.93 mW) on r15's placed netlist from the SAIF dumps, before the clock tree. 11.93% (3.33 of 27.86 mW) on r16g's routed netlist from the SAIF dumps | r11b (`make final-checks`), r15 (`make idle-ratio`), r16g (idle ratio script) |
 | Clock tree | one insertion delay for the five groups | r11 extracted at SS: group means 459 to 478 ps (spread 22 ps), 88 ps of skew over the core; at FF 249 to 278 ps, 81 ps. r16 after the tree (placement parasitics): mean insertion 423.7 ps at SS, groups within 6.6 ps, register arrivals 383.8 to 477.6 ps; 259.8 ps at FF. r18 after the tree: mean 392.1 ps at SS (240.8 at FF), group means within 6.5 ps, 53.8 ps of skew over the core registers. Specification's aim about 380 ps | r11b (`make final-checks`), r16, r18 (clock report) |
@@ -64,26 +66,31 @@ Closed:
 Open:
 
 - Not signed off. `signoff/pending` holds r16g's figures for setup, hold and slew (routed, before the ECO) and
-  r11's for clock slew. r18 (one-hot FIFO head, the logger's ready select and a half-density strip along the west
-  edge) reached a repaired global route at -10.1 ps at SS. Its detailed route had 53 markers after pass 6, over
-  the completion queue's column (M6 shorts between nets crossing the column, where the queue macros' own grid takes
-  M5 at a 1.08 um pitch), with the router in its slower single-core guide-tile passes, and was still running at
-  landing. The route stage saves only at the router's end, so r18 has no routed database. Its ECO, fill and
-  `make signoff` are next.
-- The ECO now routes only the nets it changed, with every other routed net held as a fixed special net for the
-  router (r16g's ECO had spent 34 minutes and 33 GB on 70% of a full first pass). A short trial on r16g's routed
-  database took about a third of the CPU time for the same share of the first pass, but was stopped twice by its
-  memory limit beside r18's route, so the stage has not yet run to its end.
-- The route stage's own corner report after extraction reads no wire parasitics (every driver unannotated), so its
-  hold misses are not real; the ECO's and sign-off's readings stand. The route stage now reads its SPEF back before
-  the report; no run has used it yet.
+  r11's for clock slew. r19's detailed route, ECO, fill and `make signoff` are next.
+- The route stage stops the router after five passes (r18's passes 5 and 6 ran on one core for 38 minutes to go from
+  69 to 53 markers), and the ECO reroutes the nets that the remaining markers name. The router still adds one
+  guide-tile pass of its own after the fifth (18 minutes). r18's second route ended at 55 markers in 3 h 18 min.
+- The ECO on r18's routed database is the held-net stage's first full run: 615 nets routed again (45 of them named
+  by the route's markers) with 76,723 held, setup met by 21 resized cells in its own timing, 257 hold buffers. Its
+  router's first pass took 11 min against the route stage's 50, but the same memory (27.7 GB), and its tile passes took
+  the markers from 30 to 9 by pass 16 at one to two minutes a pass. It was still running at landing, so there is no
+  ECO database, fill or GDS of r18.
+- The last markers of both routers sit at the completion queue's column (x = 72 to 81 um), where every net between
+  the two western columns and the window band crosses on M6, the only horizontal signal layer over a stack. The
+  global route's guides use 26 of every 31 M6 tracks over that column on average, along its whole height. A
+  horizontal channel through the stacks (a gap between each column's even and odd regfiles, with M2 and M4 free)
+  would take that demand off M6. It changes the floorplan and was not tried (`runs/r18_routed.rst`), so r19 keeps
+  the same column.
+- The route stage now reads its SPEF back into both corners before its report (r18's second route: -38.0 ps setup,
+  hold met, where the report without wires had shown hold misses that were not real).
 - Clock tree: r18 after the tree has 392.1 ps of mean insertion at SS and its group means within 6.5 ps, inside the
   400 ps aimed at. Skew over the core registers is 53.8 ps at SS. 7,333 hold buffers after the tree. Sign-off's clock
   slew at TT has not been read since r11.
-- The functional IR misses its limit on r16g's routed netlist: 3.53% on VDD at 1.25 times the heaviest case (every
-  macro at one access a cycle at least), worst at the row ends beside the completion queue's column, with 60% of
-  the drop in the grid below M9 there. The grid around the queue columns needs more straps or connections; this
-  changes the floorplan and so waits for the next full run.
+- The functional IR missed its limit on r16g's routed netlist: 3.53% on VDD at 1.25 times the heaviest case (every
+  macro at one access a cycle at least), at rail ends beside the middle queue column that were fed from one side, and
+  next at the violation log, 40 um from a bump. r19's grid adds an M5 pair at those row ends and M5 at 1.08 um over
+  the log's SRAMs, which on r16g's database with the grid rebuilt reads 2.83% and 2.24%, 1.2 mV inside the limit
+  (`runs/r19_power_grid.rst`). r19's routed database has not been read yet.
 - The mirrored queue columns did not lower the horizontal demand over the stacks (review row 18). They halved the
   floorplan's trial overflow (3,984 to 2,239) and the read data's wire length stayed about the same (29,151 against
   28,352 um). Write staging south of the stacks is not tried.
@@ -91,14 +98,16 @@ Open:
   swaps only, and ran without RSZ-0074 on r16g (42 cells resized, 8 pin swaps, -65.2 ps to met), since buffering
   planned on the remade global routes caused it.
 - Repair at placement and global route keeps 20% slew and 10% capacitance margins, and placement keeps the clock
-  gates from setup repair (r17 and r18 ran with them; neither has been routed).
+  gates from setup repair (r17, r18 and r19 ran with them; r18 was routed, 7 slew violations at its ECO).
 - Other long paths on r11's final database, not read again on a routed database: the select loop (`e3_match` to
   `outstanding`, and to `e4_violating`) and the violation port's read select (`violation_ready` to `violation_data`).
 - CI time: a full `.ci/run` from an empty build folder with an empty HOME, at eight threads with nothing else
-  running, passed in 40 min 5 s on the commit before the testbench table's fix (5c1eb39): synthesis 4 min, global
-  placement about 27 min, the placement checks, `signoff --early` (4 min) and the floorplan check after it, with the
-  bench, mutants (393 s) and coverage beside the flow. The 20 minutes aimed at are not reached; timing-driven global
-  placement is most of it.
+  running, passed in 40 min 5 s on the commit before the testbench table's fix (5c1eb39). The three checks on the
+  global placement now run side by side (`make ci` with global placement up to date: 16 min 52 s at two threads).
+  Global placement is most of the rest, and its time is in the timing-driven mode's two repair rounds, not in the
+  routability rounds: without `-timing_driven` it took 3 min 29 s at four threads on r18's floorplan, eleven
+  routability rounds included, against 29 min with it. Without it, placement ended with 3,160 more cells and -5.8 ps
+  where r18's met, so it stays in the flow, and the 20 minutes aimed at are not reached.
 - The functional IR with the workload's simulated activity misses the 2.4% limit on r15's placed database: 2.64% on
   VDD at the log's low half, 2.13% on VSS, with the project's early IR model. Sign-off's own IR check read 1.16% and
   1.33% on r11's routed design at 73.4 mW. The two models differ and the difference has not been read.
