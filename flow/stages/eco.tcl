@@ -5,7 +5,6 @@ load_stage_corners 5_route
 
 # ROUTED STATE
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
@@ -105,58 +104,6 @@ foreach line [split [read $handle] \n] {
 close $handle
 puts "ECO nets named by the router's markers: [dict size $marker_nets]"
 
-# MARKER NEIGHBOURHOODS
-# A marker between two nets often needs a third net to move, and a held net
-# cannot. r18's ECO rerouted only the named nets and spent its passes 4 to 16 on
-# the last 30 to 9 markers, so every net with a global route guide within
-# marker_reach of a marker is routed again as well.
-set marker_reach 1.0
-set reach [expr {round($marker_reach * $dbu)}]
-set marker_boxes {}
-set handle [open $build_dir/reports/5_route_drc.rpt]
-foreach line [split [read $handle] \n] {
-  if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line match x0 y0 x1 y1]} {
-    lappend marker_boxes [list [expr {round($x0 * $dbu) - $reach}] [expr {round($y0 * $dbu) - $reach}] \
-      [expr {round($x1 * $dbu) + $reach}] [expr {round($y1 * $dbu) + $reach}]]
-  }
-}
-close $handle
-set neighbour_nets 0
-if {[llength $marker_boxes] > 0} {
-  set area_x0 [tcl::mathfunc::min {*}[lmap box $marker_boxes {lindex $box 0}]]
-  set area_y0 [tcl::mathfunc::min {*}[lmap box $marker_boxes {lindex $box 1}]]
-  set area_x1 [tcl::mathfunc::max {*}[lmap box $marker_boxes {lindex $box 2}]]
-  set area_y1 [tcl::mathfunc::max {*}[lmap box $marker_boxes {lindex $box 3}]]
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $marker_nets [$net getName]]} {
-      continue
-    }
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      if {[$box xMax] < $area_x0 || [$box xMin] > $area_x1 || [$box yMax] < $area_y0 || [$box yMin] > $area_y1} {
-        continue
-      }
-      set near 0
-      foreach marker $marker_boxes {
-        lassign $marker x0 y0 x1 y1
-        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-          set near 1
-          break
-        }
-      }
-      if {$near} {
-        dict set marker_nets [$net getName] 1
-        if {$net ni $changed} {
-          lappend changed $net
-        }
-        incr neighbour_nets
-        break
-      }
-    }
-  }
-}
-puts "ECO nets with a guide near a marker: $neighbour_nets"
-
 foreach net $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -248,8 +195,7 @@ if {![design_is_routed]} {
 puts "ECO detailed route markers: $markers"
 set handle [open $build_dir/reports/5_eco_markers.rpt w]
 puts $handle "eco_nets_routed [llength $changed]"
-puts $handle "route_marker_nets [expr {[dict size $marker_nets] - $neighbour_nets}]"
-puts $handle "marker_neighbour_nets $neighbour_nets"
+puts $handle "route_marker_nets [dict size $marker_nets]"
 puts $handle "router_markers $markers"
 close $handle
 
