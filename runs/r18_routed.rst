@@ -215,8 +215,42 @@ The ECO (``make eco``, 8 threads) is the held-net stage's first full run:
 
 Holding the untouched nets made the ECO's first pass 4.5 times faster than the route stage's, but not lighter: the
 held nets' shapes fill the router's memory as wires do. The last markers again sit where the route's were, and the
-router's tile passes take them down by about one a pass. The stage was still in its pass 16 with 9 markers when this
-record was written, and will not end before the work is landed, so r18 has no ECO database, fill or GDS.
+router's tile passes took them down by about one a pass, 9 markers at pass 16 after 45 minutes of routing.
+
+Since a held net cannot move out of the way, the ECO was then run again (d00dc6a) with every net whose global route
+guide lies within 1 um of a route marker routed again as well, 290 nets beside the 45 named ones (899 in all). It
+made the router's work larger where the space is short, and worse in every pass:
+
+.. list-table:: ECO router markers by pass
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - Named nets (615 routed again)
+     - 1,072
+     - 145
+     - 114
+     - 33
+     - 30
+     - 25
+     - 25
+   * - With neighbours (899)
+     - 3,241
+     - 589
+     - 570
+     - 150
+     - 116
+     - 103
+     - 74
+
+Both runs were stopped to land the work (the first at pass 16, the second at pass 7), and the neighbourhoods were
+taken out of the stage again (c371c74). r18 has no ECO database, fill or GDS.
 
 Where the crossing demand is
 ----------------------------

@@ -273,7 +273,7 @@ hold at the fast corner. Area is standard-cell area from the stage's database, o
    * - r18, second route
      - d373dfe
      - detailed route of five passes from r18's global route, 55 markers; ECO (615 nets routed again, 76,723 held)
-       at 9 markers in its router's pass 16, stopped at landing
+       at 9 markers in its router's pass 16, stopped; again with 290 neighbour nets, 74 markers at pass 6, stopped
      - -38.0 (routed, extracted), met in the ECO's timing
      - -0.34
      - 0.0
@@ -291,4 +291,14 @@ hold at the fast corner. Area is standard-cell area from the stage's database, o
      - 
      - 75,665
      - r19_power_grid.rst
+   * - r19 placement trial
+     - 360146f
+     - global route (stopped), global placement without its timing-driven mode
+     - -5.8 (placed)
+     - -0.03
+     - 
+     - not reached
+     - 
+     - 78,420 (tree)
+     - r19_placement_trial.rst
 

@@ -73,8 +73,9 @@ Open:
 - The ECO on r18's routed database is the held-net stage's first full run: 615 nets routed again (45 of them named
   by the route's markers) with 76,723 held, setup met by 21 resized cells in its own timing, 257 hold buffers. Its
   router's first pass took 11 min against the route stage's 50, but the same memory (27.7 GB), and its tile passes took
-  the markers from 30 to 9 by pass 16 at one to two minutes a pass. It was still running at landing, so there is no
-  ECO database, fill or GDS of r18.
+  the markers from 30 to 9 by pass 16 at one to two minutes a pass. Routing the 290 nets near the markers again as
+  well made every pass worse (74 markers after pass 6 against 25), so that was taken out. Both ECO runs were stopped
+  to land the work, so there is no ECO database, fill or GDS of r18.
 - The last markers of both routers sit at the completion queue's column (x = 72 to 81 um), where every net between
   the two western columns and the window band crosses on M6, the only horizontal signal layer over a stack. The
   global route's guides use 26 of every 31 M6 tracks over that column on average, along its whole height. A
@@ -107,7 +108,9 @@ Open:
   Global placement is most of the rest, and its time is in the timing-driven mode's two repair rounds, not in the
   routability rounds: without `-timing_driven` it took 3 min 29 s at four threads on r18's floorplan, eleven
   routability rounds included, against 29 min with it. Without it, placement ended with 3,160 more cells and -5.8 ps
-  where r18's met, so it stays in the flow, and the 20 minutes aimed at are not reached.
+  where r18's met, and its global route needed 44 extra iterations and gave up the clock nets' non-default rule
+  without reaching zero overflow by landing (r19: 17 extra iterations, no overflow). Timing-driven placement stays in
+  the flow, and the 20 minutes aimed at are not reached.
 - The functional IR with the workload's simulated activity misses the 2.4% limit on r15's placed database: 2.64% on
   VDD at the log's low half, 2.13% on VSS, with the project's early IR model. Sign-off's own IR check read 1.16% and
   1.33% on r11's routed design at 73.4 mW. The two models differ and the difference has not been read.
