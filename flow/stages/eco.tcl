@@ -172,10 +172,15 @@ proc release_routed_nets {held} {
   }
 }
 
+# The router stops after twenty passes, so that the stage ends with a database and
+# its markers listed. r18's held-net ECO took its 1,072 markers after pass 0 to 9
+# at pass 16 in about 50 minutes, falling by about one a pass from pass 7 on.
+set eco_route_passes 20
 proc eco_detailed_route {} {
   set held [hold_routed_nets]
   puts "ECO nets held: [dict size $held]"
-  set failed [catch {detailed_route -output_drc $::build_dir/reports/5_eco_drc.rpt -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $::build_dir/reports/5_eco_drc.rpt \
+    -droute_end_iter $::eco_route_passes -verbose 1} message]
   set markers [detailed_route_num_drvs]
   release_routed_nets $held
   if {$failed} {
