@@ -172,10 +172,10 @@ proc release_routed_nets {held} {
   }
 }
 
-# The router stops after twenty passes, so that the stage ends with a database and
-# its markers listed. r18's held-net ECO took its 1,072 markers after pass 0 to 9
-# at pass 16 in about 50 minutes, falling by about one a pass from pass 7 on.
-set eco_route_passes 20
+# The router stops after ten passes, so that the stage ends with a database and
+# its markers listed. r18's held-net ECO took its 1,072 markers after pass 0 to 12
+# at pass 9 in about 35 minutes, and to 9 at pass 16 in 15 more.
+set eco_route_passes 10
 proc eco_detailed_route {} {
   set held [hold_routed_nets]
   puts "ECO nets held: [dict size $held]"
