@@ -826,19 +826,19 @@ The trace and log columns stay R0 (pins west), with the log column against the e
      - MY
      - 22.84
      - 31.50 to 43.50
-     - 62.59
+     - 57.22
      - 96.24
    * - Non-posted queue
      - MY
      - 46.60
      - 55.26 to 67.26
-     - 62.59
+     - 57.22
      - 96.24
    * - Completion queue
      - MY
      - 70.42
      - 79.08 to 91.08
-     - 62.59
+     - 57.22
      - 96.24
    * - Trace
      - R0
@@ -853,9 +853,16 @@ The trace and log columns stay R0 (pins west), with the log column against the e
      - 87.84
      - 45.79
 
-* The queue stacks are 67.2 um tall, so about 62 um of rows remain south of them after the halo. These rows carry the
-  egress key broadcast from the west band to the window band. Over a macro only M5 to M7 carry signals, and M6 is the
-  only horizontal layer there, so the broadcast must not cross the stacks.
+* The queue stacks are 72.6 um tall with their channels, so about 56.7 um of rows remain south of them after the
+  halo. These rows carry the egress key broadcast from the west band to the window band. Over a macro only M5 to M7
+  carry signals, and M6 is the only horizontal layer there, so the broadcast must not cross the stacks.
+* Each queue column has a channel of 5.42 um between its odd and even regfiles (at least 5.4 um, 20 rows), with no
+  cells in it. The completion queue's write data and write masks come from the west band and cross all three
+  columns, and the other two queues' read data and heads cross the completion column toward the retire unit. Without
+  the channels M6 was their only way across. r18's global route put 26 routes on every 31 M6 tracks over the
+  completion column, on average over its whole height, and its detailed route left its last markers at that
+  column's pin edge (y = 66 to 78 um). The channels add about 110 M4 tracks and, free of cell pins, M2 tracks across
+  the queue band. The floorplan check fails on a column whose gap is narrower or holds a cell.
 * The trace and log stacks are 84 um tall, which leaves 45.5 um of rows south of them for the ``g3`` logic.
 * The pin channels are held at half density for the hold buffers that the macros' inputs need at every corner. The
   completion column's channel is also the half-density strip at the window band's west edge, where the queue heads,

@@ -163,6 +163,39 @@ foreach inst [$block getInsts] {
 }
 result [expr {$macro_count == 10}] macros "$macro_count placed, 10 expected"
 
+# STACK CHANNELS
+# Each queue column keeps a gap of at least the channel between its two regfiles,
+# with no cell in it other than taps and fillers.
+set columns {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $queue_macro} {
+    dict lappend columns [[$inst getBBox] xMin] $inst
+  }
+}
+set stack_channel_dbu [expr {round($stack_channel * $dbu)}]
+dict for {x insts} $columns {
+  if {[llength $insts] != 2} {
+    result 0 "stack channel x [format %.3f [microns $x]]" "[llength $insts] regfiles in the column, 2 expected"
+    continue
+  }
+  lassign [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $insts] lower upper
+  set gap_x0 [[$upper getBBox] xMin]
+  set gap_x1 [[$upper getBBox] xMax]
+  set gap_y0 [[$lower getBBox] yMax]
+  set gap_y1 [[$upper getBBox] yMin]
+  set occupants {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getType] ni {BLOCK CORE_WELLTAP CORE_SPACER} && [$inst isPlaced]
+        && [$box xMax] > $gap_x0 && [$box xMin] < $gap_x1 && [$box yMax] > $gap_y0 && [$box yMin] < $gap_y1} {
+      lappend occupants [$inst getName]
+    }
+  }
+  result [expr {$gap_y1 - $gap_y0 >= $stack_channel_dbu && [llength $occupants] == 0}] "stack channel x [format %.3f [microns $x]]" \
+    [format "%.3f um between the regfiles at y %.3f, need %.1f um, %d cells in it %s" [microns [expr {$gap_y1 - $gap_y0}]] \
+    [microns $gap_y0] $stack_channel [llength $occupants] [lrange $occupants 0 2]]
+}
+
 # PIN SIDES
 proc pin_edge {bterm} {
   global die

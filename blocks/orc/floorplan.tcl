@@ -55,10 +55,11 @@ proc snap_to_site {x direction} {
 # track lower than flush.
 set track_pitch [expr {[[[ord::get_db_tech] findLayer $pin_layer_horizontal] getPitch] / double($dbu)}]
 
-proc place_column {names x orientation} {
+proc place_column {names x orientation {gap 0.0}} {
   global dbu core_y1 track_pitch
-  set top $core_y1
+  set top [expr {$core_y1 + $gap}]
   foreach name $names {
+    set top [expr {$top - $gap}]
     set inst [[ord::get_db_block] findInst $name]
     set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
     set y [expr {floor(($top - $height - $track_pitch) * 1000.0) / 1000.0}]
@@ -88,7 +89,21 @@ foreach left [lrange $queue_x 0 1] right [lrange $queue_x 1 2] {
   }
 }
 foreach column $queue_columns x $queue_x {
-  place_column $column $x $queue_orientation
+  place_column $column $x $queue_orientation $stack_channel
+}
+
+# STACK CHANNELS
+# Over the queue columns M6 is the only horizontal signal layer, and the write data
+# for the completion column crosses all three columns there, beside the other
+# columns' read data and heads. r18's detailed route left its last markers at the
+# completion column's pin edge, with 26 global routes to every 31 M6 tracks over
+# it. A gap free of cells between each column's two regfiles gives M2 and M4 tracks
+# across the queue band.
+foreach column $queue_columns {
+  set upper [[$block findInst [lindex $column 0]] getBBox]
+  set lower [[$block findInst [lindex $column 1]] getBBox]
+  create_blockage -region [list [expr {[$upper xMin] / double($dbu) - $halo_x}] [expr {[$lower yMax] / double($dbu)}] \
+    [expr {[$upper xMax] / double($dbu) + $halo_x}] [expr {[$upper yMin] / double($dbu)}]]
 }
 
 # EAST COLUMNS

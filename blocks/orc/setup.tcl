@@ -22,6 +22,7 @@ set queue_macro fakeregfile_128x64
 set record_macro fakeram_256x64
 set queue_orientation MY               ;# pins east, toward the retire unit
 set pin_channel 12.0                   ;# free rows at each macro column's pin edge
+set stack_channel 5.4                  ;# cell-free gap between a queue column's regfiles, 20 rows
 set macro_halo {0.3 0.54}              ;# x and y, cut from the rows around every macro
 set channel_density 0.5                ;# placement limit in the pin channels, kept for hold buffers
 set funnel_width 12.0                  ;# half-density strip at the window band's west edge

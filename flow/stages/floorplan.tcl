@@ -39,6 +39,22 @@ lassign $macro_halo halo_x halo_y
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $halo_x -halo_width_y $halo_y
 
+# A full placement blockage holds no cells, so its taps go. The detailed placer's
+# check counts a tap inside one as an overlap.
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0.0} {
+    continue
+  }
+  set area [$blockage getBBox]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP" && [$box xMax] > [$area xMin] && [$box xMin] < [$area xMax]
+        && [$box yMax] > [$area yMin] && [$box yMin] < [$area yMax]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
 # ROOT CLOCK GATES
 # The root gates sit side by side in the row at the centre of the core, so that
 # their subtrees start from one point and balance to one insertion delay. The

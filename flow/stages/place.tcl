@@ -4,8 +4,10 @@ load_stage 3_1_global_place ss
 # CHANNEL KEEP-OUTS
 # The partial blockages have held global placement to half density in the pin
 # channels. The detailed placer takes every blockage as hard, so they go now.
+# The stack channels' full blockages stay: global placement leaves some cells
+# overlapping them, which the detailed placer must move out.
 foreach blockage [[ord::get_db_block] getBlockages] {
-  if {[$blockage getMaxDensity] < 100.0} {
+  if {[$blockage getMaxDensity] > 0.0 && [$blockage getMaxDensity] < 100.0} {
     odb::dbBlockage_destroy $blockage
   }
 }
