@@ -301,4 +301,13 @@ hold at the fast corner. Area is standard-cell area from the stage's database, o
      - 
      - 78,420 (tree)
      - r19_placement_trial.rst
-
+   * - r20 trial
+     - 560efd4
+     - global route (5.4 um channels between the queue regfiles)
+     - -3.7 (global route, repaired)
+     - -0.01
+     - 0.0
+     - 0
+     - 
+     - 75,912
+     - r20_stack_channel.rst
