@@ -74,5 +74,5 @@ layer adjustments, while M6 still carries as many guides across the column as be
 router still prefers the straight M6 path to a detour through a gap at y = 93 to 98 um, which is 15 to 30 um from
 most of the pins that these nets join.
 
-r20 was not routed in detail, so whether its router ends with fewer markers at that column is not known. The branch's
-changes are not in the flow that made r19.
+r20 was not routed in detail, so whether its router ends with fewer markers at that column is not known. The trial's
+changes (560efd4) are kept in the history but not in the flow.
