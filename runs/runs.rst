@@ -301,6 +301,16 @@ hold at the fast corner. Area is standard-cell area from the stage's database, o
      - 
      - 78,420 (tree)
      - r19_placement_trial.rst
+   * - r19 routed
+     - 3442a5b
+     - detailed route, then the ECO's router (crashed writing its pin access, no database)
+     - -60.9 (routed), -9.3 in the ECO's timing
+     - -11.28
+     - -1.6
+     - 0
+     - 42 (route), 20 (ECO router)
+     - 75,670
+     - r19_routed.rst
    * - r20 trial
      - 560efd4
      - global route (5.4 um channels between the queue regfiles)

@@ -15,18 +15,18 @@ left it empty was not read.
 
 ## Targets and results
 
-Figures come from the runs named, recorded in `runs/` with their commits. This README gives the runs up to r19,
-recorded at the commit that adds r19's run to `runs/r19_power_grid.rst`. Nothing is signed off. r16g is the first
-design routed in detail since r11: clean after 17 passes in 3 h 32 min, with sign-off's timing on the routed database
-before its ECO at -65.2 ps setup (43 endpoints) and -9.1 ps hold (one scan input) at SS. r18 (the present RTL from an
-empty build folder) was routed in five passes to 55 markers, at -38.0 ps and TNS -0.34 ns at SS with its wires read,
-and its ECO's router was at 9 markers when the work was landed, so it has no ECO database or GDS. r19 (the present
-flow, with more power grid at two places) reached its global route at -10.0 ps with no overflow; its detailed route is
-next. No whole `signoff run` has been made since r11b.
+Figures come from the runs named, recorded in `runs/` with their commits. This README gives the runs up to r19's
+ECO and the r20 trial, recorded at the commit that adds `runs/r19_routed.rst`. Nothing is signed off. r16g is the
+first design routed in detail since r11: clean after 17 passes in 3 h 32 min, with sign-off's timing on the routed
+database before its ECO at -65.2 ps setup (43 endpoints) and -9.1 ps hold (one scan input) at SS. r18 and r19 (the
+present RTL, r19 with the present flow of 3442a5b) were routed in five passes to 55 and 42 markers. With its wires
+read r19 misses setup by -60.9 ps at 735 endpoints (TNS -11.3 ns) at SS. Its ECO's sizing took that to -9.3 ps at 5
+endpoints in the ECO's own timing and its router took the markers to 20, but the router crashed while writing back
+its pin access, so r19 has no ECO database, GDS or sign-off run. No whole `signoff run` has been made since r11b.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | r11: routed and extracted -402 ps, TNS -351.9 ns, 1,893 endpoints (func, SS), -52 ps at TT. r13: -9.1 ps, TNS -0.05 ns after placement, -86.6 ps after the tree and hold repair, -276.8 ps, TNS -214.0 ns at global route, repaired. r14: no miss after placement (100 ps margin), -55.6 ps, TNS -2.7 ns after the tree, -231.6 ps in a probe global route with overflow left. r15b: -56.4 ps, TNS -6.1 ns, 458 endpoints at global route, repaired. r16: no miss after the tree and hold repair, -18.6 ps, TNS -0.19 ns at global route, repaired. r16g routed (sign-off extraction, before the ECO): -65.2 ps, TNS -0.69 ns, 43 endpoints. r18: -10.1 ps, TNS -0.01 ns at global route, repaired; -38.0 ps, TNS -0.34 ns routed (route stage's extraction), met in its ECO's own timing after 21 cells were resized. r19: -10.0 ps, TNS -0.02 ns at global route, repaired | r11b (`signoff` slack), r13, r14, r15b, r16, r16g, r18, r19 |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | r11: routed and extracted -402 ps, TNS -351.9 ns, 1,893 endpoints (func, SS), -52 ps at TT. r13: -9.1 ps, TNS -0.05 ns after placement, -86.6 ps after the tree and hold repair, -276.8 ps, TNS -214.0 ns at global route, repaired. r14: no miss after placement (100 ps margin), -55.6 ps, TNS -2.7 ns after the tree, -231.6 ps in a probe global route with overflow left. r15b: -56.4 ps, TNS -6.1 ns, 458 endpoints at global route, repaired. r16: no miss after the tree and hold repair, -18.6 ps, TNS -0.19 ns at global route, repaired. r16g routed (sign-off extraction, before the ECO): -65.2 ps, TNS -0.69 ns, 43 endpoints. r18: -10.1 ps, TNS -0.01 ns at global route, repaired; -38.0 ps, TNS -0.34 ns routed (route stage's extraction), met in its ECO's own timing after 21 cells were resized. r19: -10.0 ps, TNS -0.02 ns at global route, repaired; -60.9 ps, TNS -11.3 ns, 735 endpoints routed (route stage's extraction), -9.3 ps, TNS -0.02 ns, 5 endpoints in its ECO's own timing after 492 cells were resized (no ECO database saved) | r11b (`signoff` slack), r13, r14, r15b, r16, r16g, r18, r19 |
 | Hold, func and shift, SS and FF | closed | r11 routed: -23.1 ps at FF in func, shift and capture (32 to 40 endpoints, scan inputs), -11.0 ps at SS in func, -0.7 ps at SS in shift. r16g routed, before the ECO: -9.1 ps at SS, -1.4 ps at FF in func (one scan input), met in shift and capture | r11b, r16g (`signoff` slack) |
 | Throughput | 2,000 egress headers checked per 1,000 cycles | 2,000 (bench `workload` on RTL) | r11b (`signoff` bench) |
 | Verdict latency | at most 12 cycles | 9 cycles, at most 12 in a three-record burst (bench `stream`) | `make ci` |
@@ -65,23 +65,31 @@ Closed:
 
 Open:
 
-- Not signed off. `signoff/pending` holds r16g's figures for setup, hold and slew (routed, before the ECO) and
-  r11's for clock slew. r19's detailed route, ECO, fill and `make signoff` are next.
-- The route stage stops the router after five passes (r18's passes 5 and 6 ran on one core for 38 minutes to go from
-  69 to 53 markers), and the ECO reroutes the nets that the remaining markers name. The router still adds one
-  guide-tile pass of its own after the fifth (18 minutes). r18's second route ended at 55 markers in 3 h 18 min.
-- The ECO on r18's routed database is the held-net stage's first full run: 615 nets routed again (45 of them named
-  by the route's markers) with 76,723 held, setup met by 21 resized cells in its own timing, 257 hold buffers. Its
-  router's first pass took 11 min against the route stage's 50, but the same memory (27.7 GB), and its tile passes took
-  the markers from 30 to 9 by pass 16 at one to two minutes a pass. Routing the 290 nets near the markers again as
-  well made every pass worse (74 markers after pass 6 against 25), so that was taken out. Both ECO runs were stopped
-  to land the work, so there is no ECO database, fill or GDS of r18.
-- The last markers of both routers sit at the completion queue's column (x = 72 to 81 um), where every net between
-  the two western columns and the window band crosses on M6, the only horizontal signal layer over a stack. The
-  global route's guides use 26 of every 31 M6 tracks over that column on average, along its whole height. A
-  horizontal channel through the stacks (a gap between each column's even and odd regfiles, with M2 and M4 free)
-  would take that demand off M6. It changes the floorplan and was not tried (`runs/r18_routed.rst`), so r19 keeps
-  the same column.
+- Not signed off. `signoff/pending` holds the latest figures for setup, hold and slew (r19's routed database and
+  its ECO, from the flow's own timing, since no sign-off run has read a routed database since r11) and r11's for
+  clock slew. No ECO database, fill, GDS or final views exist for the present flow.
+- The ECO's router crashes when it ends with the other nets held (`runs/r19_routed.rst`). On r19 it routed 2,300
+  changed nets against 75,009 held ones in ten passes and its own guide-tile pass (5,479 markers after pass 0, 20
+  at the end, 53 min, 41.8 GB at its peak), then stopped with signal 11 in `dbITerm::setAccessPoint` while writing
+  its pin access points back. r18's held-net ECO was stopped at pass 16 and never reached that point. The ECO notes
+  of `signoff help closing` say that held nets made special in a session read from the .odb crash the router, and
+  that a scratch session read from the DEF, with the routed nets spliced into the patched DEF, works. That change to
+  the ECO stage is next, then r19's ECO again, fill and `make signoff`.
+- The route stage stops the router after five passes, and the ECO reroutes the nets that the remaining markers name.
+  The router still adds one guide-tile pass of its own after the fifth. r19's route ended at 42 markers in 3 h 14 min
+  (r18: 55 in 3 h 18 min). The ECO's router stops after ten passes, so that the stage ends with a database.
+- r19's routed timing is far worse than r18's from the same netlist and an equal global route: -60.9 ps at 735
+  endpoints against -38.0 ps at 40. 590 of the endpoints are on the appended record into the queue heads, and 69 more
+  on it into the result records, the long nets that cross the queue band. The ECO's sizing recovers it (492 cells,
+  mostly threshold swaps), but every resized cell adds nets for the ECO's router. Why r19's detailed routes are slower
+  than r18's was not read.
+- The last markers of every router since r18 sit at the completion queue's odd regfile (x = 72 to 81 um, y = 66 to
+  80 um), where nets between the western columns and the window band cross on M6, the only horizontal signal layer
+  over a stack, and come down at the regfile's pin edge. The r20 trial opened a cell-free channel of 5.4 um between
+  each column's two regfiles (`runs/r20_stack_channel.rst`, flow kept in the history as 560efd4). At global route it
+  lowered wire length by 2.7%, M6 demand by 8% and the repaired setup miss from -10.0 to -3.7 ps, but the M6 guides
+  across the completion column stayed as many as in r19 (875 against 837), so it is not in the flow. It was not routed
+  in detail.
 - The route stage now reads its SPEF back into both corners before its report (r18's second route: -38.0 ps setup,
   hold met, where the report without wires had shown hold misses that were not real).
 - Clock tree: r18 after the tree has 392.1 ps of mean insertion at SS and its group means within 6.5 ps, inside the
@@ -91,7 +99,7 @@ Open:
   macro at one access a cycle at least), at rail ends beside the middle queue column that were fed from one side, and
   next at the violation log, 40 um from a bump. r19's grid adds an M5 pair at those row ends and M5 at 1.08 um over
   the log's SRAMs, which on r16g's database with the grid rebuilt reads 2.83% and 2.24%, 1.2 mV inside the limit
-  (`runs/r19_power_grid.rst`). r19's routed database has not been read yet.
+  (`runs/r19_power_grid.rst`). No routed database with this grid has been read yet.
 - The mirrored queue columns did not lower the horizontal demand over the stacks (review row 18). They halved the
   floorplan's trial overflow (3,984 to 2,239) and the read data's wire length stayed about the same (29,151 against
   28,352 um). Write staging south of the stacks is not tried.
