@@ -19,7 +19,7 @@ finish_hash := $(call content_hash,flow/lib/*.tcl flow/stages/finish.tcl scripts
   blocks/$(FLOW_BLOCK)/setup.tcl constraints/*.sdc) $(shell openroad -version) $(shell klayout -v)
 views_hash := $(call content_hash,flow/lib/*.tcl flow/stages/views.tcl \
   blocks/$(FLOW_BLOCK)/setup.tcl constraints/*.sdc) $(shell openroad -version)
-eco_hash := $(call content_hash,flow/lib/*.tcl flow/stages/eco.tcl scripts/stream_gds.py \
+eco_hash := $(call content_hash,flow/lib/*.tcl flow/stages/eco.tcl flow/stages/eco_route.tcl scripts/stream_gds.py \
   blocks/$(FLOW_BLOCK)/setup.tcl blocks/$(FLOW_BLOCK)/eco.tcl blocks/$(FLOW_BLOCK)/repair.tcl constraints/*.sdc) \
   $(shell openroad -version) $(shell klayout -v) signoff=$(ECO_SIGNOFF)
 
@@ -68,6 +68,7 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_global.odb $(STAMPS)/route.hash
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_route.odb $(STAMPS)/eco.hash
 	@mkdir -p $(LOGS)
 	$(OPENROAD) -log $(LOGS)/5_eco.log flow/stages/eco.tcl
+	$(OPENROAD) -log $(LOGS)/5_eco_route.log flow/stages/eco_route.tcl
 
 # FILL, DATABASE AND GDS
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/5_eco.odb $(STAMPS)/finish.hash

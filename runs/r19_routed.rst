@@ -101,7 +101,25 @@ nets, writes its access points without a crash. The crash therefore most likely 
 wires are detached and whose shapes are special wires while the router runs, loaded from the .odb in the same
 session. The ECO notes of ``signoff help closing`` describe the same limit: held nets made special in a session read
 from the .odb crash the router, and the working way is a scratch session read from the DEF, whose routed changed nets
-are then spliced into the patched DEF. That is the next change to the ECO stage. It was not written or tried here.
+are then spliced into the patched DEF.
+
+A short script outside the repository reproduced the crash in 11 minutes: r19's routed database, the wires of the 32
+nets named by the route's markers removed, global route, every other net held as in the ECO stage, and one router
+pass (503 and 70 markers), then the same signal 11 in ``dbITerm::setAccessPoint``. No cell was changed, so the held
+nets alone cause it. The same routing in a session read from a DEF and the guides
+written by the first session (``read_lef``, ``read_def``, ``read_guides``, the same holding) ended cleanly with 502 and
+66 markers, held and released 76,836 nets, and took 9 minutes.
+
+The ECO stage is now split in two. ``flow/stages/eco.tcl`` makes the edits and the changed nets' global routes as
+before and writes the patched database as DEF with its guides. ``flow/stages/eco_route.tcl`` reads them in a session
+of its own, holds the other nets, routes, checks antennas and saves ``5_eco.odb`` from there, instead of splicing the
+routed nets back. The stage's database then comes from DEF, which keeps rows, blockages, regions, special nets and
+non-default rules but not the cells' dont-touch flags, which the finish stage clears anyway. The router session was run once on
+the test's DEF (the 32 marker nets unrouted, no cell changed): 502, 66, 48, 13, 13 and 0 markers in six passes and
+10 min (peak 13.9 GB), no antenna violation, and ``5_eco.odb`` saved. It ended with a Tcl error after the save,
+because its script was edited while it ran and OpenROAD reads a script as it goes. A whole ECO with the split stage
+has not been run. With no cell changed, routing only the 32 named nets again cleared all 42 of the route's markers,
+where the whole ECO, with 2,300 nets to route, ended at 20.
 
 Consequences
 ------------

@@ -112,96 +112,19 @@ foreach net $changed {
 }
 puts "ECO nets routed again: [llength $changed]"
 
-# ROUTE
+# GLOBAL ROUTE OF THE CHANGED NETS
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_eco_congestion.rpt
 
-# HELD NETS
-# The router's first three passes cover the whole die even when only a few nets
-# lack wires: with every routed net loaded as its own, r16g's ECO took 34 minutes
-# and 33 GB for 70% of its first pass, about the route stage's own first pass.
-# Every net that the ECO left alone is therefore handed to the router as a
-# special net, its wires copied into special wires and its own wire set aside,
-# so that the router sees it as fixed shapes, routes and checks only the changed
-# nets against it, and the held wire is put back unchanged afterwards.
-proc hold_routed_nets {} {
-  set block [ord::get_db_block]
-  set held {}
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-      continue
-    }
-    set wire [$net getWire]
-    set swire [odb::dbSWire_create $net ROUTED]
-    set paths [odb::dbWirePathItr]
-    $paths begin $wire
-    while {[$paths getNextPath $path]} {
-      while {[$paths getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {[$shape isVia]} {
-          lassign [$shape getViaXY] x y
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          odb::dbSBox_create $swire $via $x $y NONE
-        } else {
-          set box [$shape getBox]
-          odb::dbSBox_create $swire [$shape getTechLayer] \
-            [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
-        }
-      }
-    }
-    $wire detach
-    # The global route's guides of a held net would point the router at it.
-    $net clearGuides
-    $net setSpecial
-    dict set held [$net getName] $wire
-  }
-  return $held
-}
-
-proc release_routed_nets {held} {
-  set block [ord::get_db_block]
-  dict for {name wire} $held {
-    set net [$block findNet $name]
-    $net destroySWires
-    $net clearSpecial
-    $wire attach $net
-  }
-}
-
-# The router stops after ten passes, so that the stage ends with a database and
-# its markers listed. r18's held-net ECO took its 1,072 markers after pass 0 to 12
-# at pass 9 in about 35 minutes, and to 9 at pass 16 in 15 more.
-set eco_route_passes 10
-proc eco_detailed_route {} {
-  set held [hold_routed_nets]
-  puts "ECO nets held: [dict size $held]"
-  set failed [catch {detailed_route -output_drc $::build_dir/reports/5_eco_drc.rpt \
-    -droute_end_iter $::eco_route_passes -verbose 1} message]
-  set markers [detailed_route_num_drvs]
-  release_routed_nets $held
-  if {$failed} {
-    error $message
-  }
-  return $markers
-}
-
-set markers [eco_detailed_route]
-if {[check_antennas -report_file $build_dir/reports/5_eco_antennas.rpt] > 0} {
-  repair_antennas -iterations 1
-  set markers [eco_detailed_route]
-}
-if {![design_is_routed]} {
-  error "The ECO left nets unrouted."
-}
-puts "ECO detailed route markers: $markers"
+# ROUTER SESSION
+# With the held nets made special in a session read from the .odb, the router
+# crashed after its last pass while writing its pin access back (r19's ECO, signal
+# 11 in dbITerm::setAccessPoint). Read from the DEF, the same routing ended cleanly.
+# The patched database therefore goes to flow/stages/eco_route.tcl as DEF with its
+# guides, and that session routes the changed nets and saves the stage.
+file mkdir $build_dir/objects
+write_def $build_dir/objects/5_eco_patched.def
+write_guides $build_dir/objects/5_eco_patched.guide
 set handle [open $build_dir/reports/5_eco_markers.rpt w]
 puts $handle "eco_nets_routed [llength $changed]"
 puts $handle "route_marker_nets [dict size $marker_nets]"
-puts $handle "router_markers $markers"
 close $handle
-
-save_stage 5_eco

@@ -73,8 +73,12 @@ Open:
   at the end, 53 min, 41.8 GB at its peak), then stopped with signal 11 in `dbITerm::setAccessPoint` while writing
   its pin access points back. r18's held-net ECO was stopped at pass 16 and never reached that point. The ECO notes
   of `signoff help closing` say that held nets made special in a session read from the .odb crash the router, and
-  that a scratch session read from the DEF, with the routed nets spliced into the patched DEF, works. That change to
-  the ECO stage is next, then r19's ECO again, fill and `make signoff`.
+  that a scratch session read from the DEF, with the routed nets spliced into the patched DEF, works. A short test
+  reproduced the crash with only the route's 32 marker nets unrouted, and the same routing in a session read from
+  DEF ended cleanly. The ECO stage now hands its patched database to a router session of its own as DEF and guides
+  (`flow/stages/eco_route.tcl`). That session, run on the test's DEF, routed the 32 nets to no marker at all in six
+  passes (10 min) and saved the database. A whole ECO with it has not been run. r19's ECO again, fill and `make signoff` are
+  next.
 - The route stage stops the router after five passes, and the ECO reroutes the nets that the remaining markers name.
   The router still adds one guide-tile pass of its own after the fifth. r19's route ended at 42 markers in 3 h 14 min
   (r18: 55 in 3 h 18 min). The ECO's router stops after ten passes, so that the stage ends with a database.
