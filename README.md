@@ -16,7 +16,8 @@ left it empty was not read.
 ## Targets and results
 
 Figures come from the runs named, recorded in `runs/` with their commits. This README gives the runs up to r19's
-ECO and the r20 trial, recorded at the commit that adds `runs/r19_routed.rst`. Nothing is signed off. r16g is the
+ECO (flow of 3442a5b) and the r20 trial (560efd4), as recorded in `runs/r19_routed.rst` and
+`runs/r20_stack_channel.rst` at 7b867ff. Nothing is signed off. r16g is the
 first design routed in detail since r11: clean after 17 passes in 3 h 32 min, with sign-off's timing on the routed
 database before its ECO at -65.2 ps setup (43 endpoints) and -9.1 ps hold (one scan input) at SS. r18 and r19 (the
 present RTL, r19 with the present flow of 3442a5b) were routed in five passes to 55 and 42 markers. With its wires
