@@ -1,9 +1,9 @@
-r19: detailed route, ECO, fill and the first whole sign-off run since r11
-========================================================================
+r19: detailed route, and an ECO whose router crashed
+====================================================
 
 r19 (the power grid of e780fe9, from r18's netlist) was carried on from its saved global route
-(``runs/r19_power_grid.rst``) with the flow of 3442a5b: detailed route, ECO, fill and GDS at 8 threads, then
-``signoff run`` at 8 jobs beside the project's own checks at 2 threads each.
+(``runs/r19_power_grid.rst``) with the flow of 3442a5b: detailed route and ECO at 8 threads. Fill, GDS and
+``signoff run`` were to follow, but the ECO saved no database.
 
 Detailed route
 --------------
