@@ -1,7 +1,6 @@
 # STAGES AFTER PLACEMENT
 # Included by the Makefile after its stamp rules, whose hashes and stamps these
 # stages use in the same way.
-export ECO_SIGNOFF
 VIEWS := $(FLOW_BUILD)/views
 VIEW_FILES := $(VIEWS)/$(FLOW_BLOCK).spef $(VIEWS)/$(FLOW_BLOCK)_ss.lib $(VIEWS)/$(FLOW_BLOCK)_ff.lib \
   $(foreach mode,func shift capture,$(VIEWS)/$(FLOW_BLOCK)_$(mode).sdc) \
@@ -19,9 +18,9 @@ finish_hash := $(call content_hash,flow/lib/*.tcl flow/stages/finish.tcl scripts
   blocks/$(FLOW_BLOCK)/setup.tcl constraints/*.sdc) $(shell openroad -version) $(shell klayout -v)
 views_hash := $(call content_hash,flow/lib/*.tcl flow/stages/views.tcl \
   blocks/$(FLOW_BLOCK)/setup.tcl constraints/*.sdc) $(shell openroad -version)
-eco_hash := $(call content_hash,flow/lib/*.tcl flow/stages/eco.tcl flow/stages/eco_route.tcl scripts/stream_gds.py \
+eco_hash := $(call content_hash,flow/lib/*.tcl flow/stages/eco.tcl flow/stages/eco_route.tcl flow/stages/extract.tcl \
   blocks/$(FLOW_BLOCK)/setup.tcl blocks/$(FLOW_BLOCK)/eco.tcl blocks/$(FLOW_BLOCK)/repair.tcl constraints/*.sdc) \
-  $(shell openroad -version) $(shell klayout -v) signoff=$(ECO_SIGNOFF)
+  $(shell openroad -version)
 
 $(eval $(call stamp_rule,cts,$(cts_hash)))
 $(eval $(call stamp_rule,clock_report,$(clock_report_hash)))
@@ -62,13 +61,20 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_global.odb $(STAMPS)/route.hash
 	$(OPENROAD) -log $(LOGS)/5_route.log flow/stages/route.tcl
 
 # ECO
-# Timing, slew and capacitance repair on the routed database, with only the nets
-# that it changes routed again. ECO_SIGNOFF = FOLDER reads sign-off's extraction
-# from the output folder of a sign-off run instead of the route stage's.
-$(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_route.odb $(STAMPS)/eco.hash
+# Timing, slew and capacitance repair on the routed database in two rounds, each
+# with only the nets that it changes and the markers left before it routed again.
+# The second round reads the first round's own extraction.
+$(FLOW_BUILD)/5_eco_1.odb: $(FLOW_BUILD)/5_route.odb $(STAMPS)/eco.hash
 	@mkdir -p $(LOGS)
-	$(OPENROAD) -log $(LOGS)/5_eco.log flow/stages/eco.tcl
-	$(OPENROAD) -log $(LOGS)/5_eco_route.log flow/stages/eco_route.tcl
+	ECO_ROUND=1 $(OPENROAD) -log $(LOGS)/5_eco_1.log flow/stages/eco.tcl
+	ECO_ROUND=1 $(OPENROAD) -log $(LOGS)/5_eco_1_route.log flow/stages/eco_route.tcl
+
+$(FLOW_BUILD)/5_eco_1.spef: $(FLOW_BUILD)/5_eco_1.odb
+	EXTRACT_STAGE=5_eco_1 $(OPENROAD) -log $(LOGS)/5_eco_1_extract.log flow/stages/extract.tcl
+
+$(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco_1.odb $(FLOW_BUILD)/5_eco_1.spef $(STAMPS)/eco.hash
+	ECO_ROUND=2 $(OPENROAD) -log $(LOGS)/5_eco.log flow/stages/eco.tcl
+	ECO_ROUND=2 $(OPENROAD) -log $(LOGS)/5_eco_route.log flow/stages/eco_route.tcl
 
 # FILL, DATABASE AND GDS
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/5_eco.odb $(STAMPS)/finish.hash

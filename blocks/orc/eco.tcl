@@ -19,6 +19,39 @@ foreach inst $kept_cells {
 repair_timing -setup -repair_tns $eco_setup_share -max_iterations $eco_setup_moves \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal
 
+# USEFUL SKEW
+# A register that sizing leaves short of setup takes its clock through one more
+# buffer, where its own paths out have room for the buffer's delay and its data
+# input has room at hold. r19's last short endpoints were queue heads on group 0's
+# register tree, clocked about 77 ps before the appended record on group 1's, which
+# sizing could not make up. Hold repair below covers the later edge at the scan
+# inputs.
+set skew_buffer BUFx2_ASAP7_75t_L
+set skew_room 40
+set skew_buffers 0
+set short_registers {}
+foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1 -scenes slow] {
+  set data_pin [[$path_end vertex] pin]
+  if {![get_property $data_pin is_port] && [get_property $data_pin lib_pin_name] eq "D"} {
+    lappend short_registers [get_full_name [get_cells -of_objects $data_pin]]
+  }
+}
+
+# The paths are found first, since a new buffer makes the found paths invalid.
+foreach register $short_registers {
+  set out_slack [tcl::mathfunc::min {*}[lmap pin [get_pins $register/Q*] {get_property $pin slack_max}]]
+  set hold_slack [get_property [get_pins $register/D] slack_min]
+  if {$out_slack < $skew_room || $hold_slack < $skew_room} {
+    puts "No skew buffer for $register: $out_slack ps out, $hold_slack ps hold at D."
+    continue
+  }
+  insert_buffer -buffer_cell $skew_buffer -load_pins [get_pins $register/CLK] \
+    -buffer_name eco_skew_buffer_$skew_buffers -net_name eco_skew_net_$skew_buffers
+  incr skew_buffers
+}
+puts "Skew buffers: $skew_buffers"
+report_corner_slack ${eco_stage}_skew
+
 # HOLD
 repair_timing -hold -hold_margin $::hold_margin
 

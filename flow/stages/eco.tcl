@@ -1,7 +1,16 @@
 source flow/lib/openroad.tcl
 source flow/lib/backend.tcl
 set ::clock_tree_built 1
-load_stage_corners 5_route
+
+# ROUNDS
+# The first round repairs against the route stage's extraction and routes the
+# changed nets with the route's markers. The second repairs what is left against
+# the first round's own extraction, so that its few changes and the first round's
+# markers are routed in a short session.
+set eco_round $::env(ECO_ROUND)
+set source_stage [dict get {1 5_route 2 5_eco_1} $eco_round]
+set eco_stage [dict get {1 5_eco_1 2 5_eco} $eco_round]
+load_stage_corners $source_stage
 
 # ROUTED STATE
 set block [ord::get_db_block]
@@ -22,26 +31,28 @@ global_route -congestion_iterations 30
 global_route -start_incremental
 
 # PARASITICS
-# The route stage's extraction, or sign-off's own when ECO_SIGNOFF names the
-# output folder of a sign-off run on this database.
-if {[info exists ::env(ECO_SIGNOFF)] && $::env(ECO_SIGNOFF) ne ""} {
-  read_spef -corner slow $::env(ECO_SIGNOFF)/parasitics/SS.spef
-  read_spef -corner fast $::env(ECO_SIGNOFF)/parasitics/FF.spef
-} else {
-  read_spef -corner slow $build_dir/5_route.spef
-  read_spef -corner fast $build_dir/5_route.spef
-}
-report_corner_slack 5_eco_start
+read_spef -corner slow $build_dir/$source_stage.spef
+read_spef -corner fast $build_dir/$source_stage.spef
+report_corner_slack ${eco_stage}_start
 
 # EDITS
 source blocks/$block_name/eco.tcl
-report_corner_slack 5_eco_edits
+report_corner_slack ${eco_stage}_edits
+
+# FOOTPRINTS
+# The threshold flavours of a cell share its layout, so a swap between them moves
+# no pin and its nets keep their wires. r19's first ECO routed the nets of 478 such
+# swaps again, and their new wires undid most of what the swaps had gained.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {}
+}
 
 # DETAILED PLACEMENT
-# Unchanged cells are locked, so that only new and resized cells move.
+# Cells of an unchanged footprint are locked, so that only new and resized cells move.
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
+  if {[info exists before($name)]
+      && [footprint [lindex $before($name) 0]] eq [footprint [[$inst getMaster] getName]]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
@@ -55,13 +66,13 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 
 # CHANGED NETS
-# A net whose pins changed, or one of whose cells moved or took another master
-# (its pin shapes differ), loses its wires and is routed again.
+# A net whose pins changed, or one of whose cells moved or took another footprint,
+# loses its wires and is routed again.
 set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[info exists before($name)] && ([lindex $before($name) 1] ne [$inst getLocation]
-      || [lindex $before($name) 0] ne [[$inst getMaster] getName])} {
+      || [footprint [lindex $before($name) 0]] ne [footprint [[$inst getMaster] getName]])} {
     dict set moved $name 1
   }
 }
@@ -83,10 +94,10 @@ foreach net [$block getNets] {
   }
 }
 # ROUTER MARKERS
-# The route stage stops with markers left, and every signal net that one of them
-# names is routed again here as well.
+# The route stage and the first round stop with markers left, and every signal
+# net that one of them names is routed again here as well.
 set marker_nets {}
-set handle [open $build_dir/reports/5_route_drc.rpt]
+set handle [open $build_dir/reports/${source_stage}_drc.rpt]
 foreach line [split [read $handle] \n] {
   foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
     set net [$block findNet $name]
@@ -113,7 +124,7 @@ foreach net $changed {
 puts "ECO nets routed again: [llength $changed]"
 
 # GLOBAL ROUTE OF THE CHANGED NETS
-global_route -end_incremental -congestion_report_file $build_dir/reports/5_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $build_dir/reports/${eco_stage}_congestion.rpt
 
 # ROUTER SESSION
 # With the held nets made special in a session read from the .odb, the router
@@ -122,9 +133,9 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/5_eco_c
 # The patched database therefore goes to flow/stages/eco_route.tcl as DEF with its
 # guides, and that session routes the changed nets and saves the stage.
 file mkdir $build_dir/objects
-write_def $build_dir/objects/5_eco_patched.def
-write_guides $build_dir/objects/5_eco_patched.guide
-set handle [open $build_dir/reports/5_eco_markers.rpt w]
+write_def $build_dir/objects/${eco_stage}_patched.def
+write_guides $build_dir/objects/${eco_stage}_patched.guide
+set handle [open $build_dir/reports/${eco_stage}_markers.rpt w]
 puts $handle "eco_nets_routed [llength $changed]"
 puts $handle "route_marker_nets [dict size $marker_nets]"
 close $handle

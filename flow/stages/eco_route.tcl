@@ -1,9 +1,16 @@
 source flow/lib/openroad.tcl
 source flow/lib/backend.tcl
+set eco_stage [dict get {1 5_eco_1 2 5_eco} $::env(ECO_ROUND)]
 read_platform ss
-read_def $build_dir/objects/5_eco_patched.def
+read_def $build_dir/objects/${eco_stage}_patched.def
 set_layers
-read_guides $build_dir/objects/5_eco_patched.guide
+read_guides $build_dir/objects/${eco_stage}_patched.guide
+
+# SUPPLY PINS
+# A database read from DEF has no global connection rules, and without them the
+# finish stage's global_connect left every cell's supply pins on no net.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 
 # HELD NETS
 # The router's first three passes cover the whole die even when only a few nets
@@ -70,7 +77,7 @@ set eco_route_passes 10
 proc eco_detailed_route {} {
   set held [hold_routed_nets]
   puts "ECO nets held: [dict size $held]"
-  set failed [catch {detailed_route -output_drc $::build_dir/reports/5_eco_drc.rpt \
+  set failed [catch {detailed_route -output_drc $::build_dir/reports/${::eco_stage}_drc.rpt \
     -droute_end_iter $::eco_route_passes -verbose 1} message]
   set markers [detailed_route_num_drvs]
   release_routed_nets $held
@@ -81,7 +88,7 @@ proc eco_detailed_route {} {
 }
 
 set markers [eco_detailed_route]
-if {[check_antennas -report_file $build_dir/reports/5_eco_antennas.rpt] > 0} {
+if {[check_antennas -report_file $build_dir/reports/${eco_stage}_antennas.rpt] > 0} {
   repair_antennas -iterations 1
   set markers [eco_detailed_route]
 }
@@ -89,8 +96,8 @@ if {![design_is_routed]} {
   error "The ECO left nets unrouted."
 }
 puts "ECO detailed route markers: $markers"
-set handle [open $build_dir/reports/5_eco_markers.rpt a]
+set handle [open $build_dir/reports/${eco_stage}_markers.rpt a]
 puts $handle "router_markers $markers"
 close $handle
 
-save_stage 5_eco
+save_stage $eco_stage
