@@ -21,9 +21,11 @@ foreach net [$block getNets] {
   set pins([$net getName]) [lsort -integer [lmap iterm [$net getITerms] {$iterm getId}]]
 }
 
-# The routed database keeps no global routes, and the resizer's cell swaps need
-# them (a crash in the router's callback on r11's database without them), so they
-# are made again first.
+# GLOBAL ROUTER
+# global_route leaves every net that has wires alone, so on the routed database it
+# routes nothing, but it sets up the router that the incremental mode and the
+# resizer's cell swaps need (a crash in the router's callback on r11's database
+# without it).
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -124,7 +126,22 @@ foreach net $changed {
 puts "ECO nets routed again: [llength $changed]"
 
 # GLOBAL ROUTE OF THE CHANGED NETS
-global_route -end_incremental -congestion_report_file $build_dir/reports/${eco_stage}_congestion.rpt
+# The incremental route covers the nets whose pins the edits changed. A full run
+# after it gives guides to the other nets left without wires, those named by
+# markers or by a moved cell. Their old guides are gone in a database saved by the
+# router session, and r19's second round stopped with 189 of them unrouted.
+global_route -end_incremental
+global_route -congestion_iterations 30 -congestion_report_file $build_dir/reports/${eco_stage}_congestion.rpt
+set unguided {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided] > 0} {
+  error "[llength $unguided] nets have neither wires nor guides, for example [lindex $unguided 0]."
+}
 
 # ROUTER SESSION
 # With the held nets made special in a session read from the .odb, the router
