@@ -194,9 +194,9 @@ cell rails. At the typical corner, 0.70 V, 2.4% is 16.8 mV. The package, the bum
 must fit in the rest of the chip's budget. In shift the block takes 3% per rail, with its heaviest group's shift
 energy spent within that group's 2.5 ns window.
 
-The IR reports of the final database, one for func and one for shift, give the block's measured drop. No run of the
-current design has been routed yet. The figures on record all rest on the macros' typical-only models, so each is an
-estimate:
+The IR reports of the final database, one for func and one for shift, give the block's measured drop. The block is
+not signed off yet, and r19r1 below is the latest routed database. The figures on record all rest on the macros'
+typical-only models, so each is an estimate:
 
 .. list-table::
    :header-rows: 1
@@ -214,6 +214,13 @@ estimate:
        at 41.1 mW
      - func
      - 2.64% VDD, 2.13% VSS, over the 2.4% limit
+   * - r19r1, routed with the present grid, 1.25 times 57.05 mW (the workload's load interval, every macro at one
+       access a cycle at least)
+     - func
+     - 2.83% VDD, 2.23% VSS, against 3% at that power
+   * - r19r1, group 0 at 12.5 mW in its window
+     - shift
+     - 0.99% VDD, 1.10% VSS
 
 Hand-off views
 --------------

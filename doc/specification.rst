@@ -949,6 +949,12 @@ group's clock runs about 300 ps on cells of its own, so a path between two group
 derate, about 30 ps. Groups that arrive early are padded ahead of their root gate only when they are more than
 10 ps early.
 
+The ECO after routing can delay single registers on purpose. A register that sizing leaves short of setup gets one
+BUFx2 (LVT, about 17 ps at SS) ahead of its clock pin, provided that its own paths out and the hold check at its data
+input each have 40 ps to spare. The case that called for it is the appended record on group 1's tree feeding the
+queue heads on group 0's register tree, where the heads were clocked about 77 ps before the record on r19's routed
+database. Hold repair runs after these buffers, so the later edge at the scan inputs is covered.
+
 Power grid and IR
 -----------------
 

@@ -132,3 +132,5 @@ Consequences
 * The timing after detailed route (-60.9 ps, 735 endpoints) was far worse than r18's (-38.0 ps, 40 endpoints) from
   the same netlist and an equal global route, almost all on the appended record's long nets across the queue band.
   The ECO's sizing recovers it, but every resized cell adds nets for the ECO's router.
+
+The ECO was run again with its split router session, in two rounds, and is recorded in ``runs/r19_eco.rst``.

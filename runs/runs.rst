@@ -321,3 +321,33 @@ hold at the fast corner. Area is standard-cell area from the stage's database, o
      - 
      - 75,912
      - r20_stack_channel.rst
+   * - r19 ECO, split router session
+     - 7b867ff
+     - ECO (one round, 2,300 nets routed again), then a scratch finish
+     - -73.2 (ECO's extraction)
+     - -34.55
+     - 
+     - 
+     - 28 (ECO router)
+     - 
+     - r19_eco.rst
+   * - r19r1
+     - 543dba2
+     - ECO round 1 (988 nets routed again), finish, GDS, ``signoff run``; round 2 stopped on unrouted nets
+     - -48.4 (``signoff``)
+     - -15.95 (ECO's extraction)
+     - 7.5
+     - 
+     - 62 (ECO router)
+     - 76,117
+     - r19_eco.rst
+   * - r19 ECO round 2
+     - fe86559
+     - ECO round 2 (213 nets routed again), from r19r1's round 1
+     - -63.0 (ECO's extraction)
+     - -7.93
+     - 0.0
+     - 
+     - 3 (ECO router)
+     - 76,157
+     - r19_eco.rst
