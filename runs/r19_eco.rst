@@ -154,8 +154,8 @@ passed, so the supply rules in the router session work. Its slack agrees with th
 The router's own count after round 1 was 62 markers. Sign-off's routing check finds two orders of magnitude more, on
 nets that neither round touched, and its DRC deck finds via-width violations of the kind that the power grid's via
 arrays and the router's vias would both make. No routed database of r19's grid had been through sign-off before, and
-whether these come from the route stage, the grid, or the ECO's session read from DEF was not read. A run of
-sign-off's routing and drc checks on a finish stage made straight from ``5_route.odb`` would tell them apart.
+the DRC check on a finish made straight from ``5_route.odb`` passed (see below), so the ECO's first round made
+r19r1's DRC violations. The routing check was not run on that database.
 
 The project's functional IR run first failed with "Verilator cannot build netlist_runs", because the memory test and
 the workload simulation built the same netlist model in one folder at the same time. It was run again after the
@@ -186,7 +186,9 @@ ECO's own timing holds in both rounds. Neither this database nor a finish from i
 What is next, from this record:
 
 * Time the ECO's changed nets with an estimate of their wires, not without any, and judge a round by its extraction.
-* Read sign-off's routing and DRC results against a finish made straight from the route stage's database (such a run
-  of the DRC check was started beside this record and had not ended when it was written).
+* Find what in the ECO breaks the spacing rules. Sign-off's DRC check on a finish made straight from the route
+  stage's database (``signoff run --only drc`` at ``-j 4``, the same 62 of 308 windows) passed 3 of 3 items, where
+  r19r1's had 206 violations of four spacing rules, so the ECO's first round made them. Its routing check was not
+  run on that database.
 * The appended record's long fanout across the queue band, which every round of repair meets again, is a placement
   and buffering matter ahead of routing.

@@ -61,8 +61,8 @@ Each open item of sign-off has a row in `signoff/pending` with its figure and ca
   drives 28 loads across the queue band ends each of them. The ECO's own timing reads such paths as met, because
   it times a changed net without wires (EST-0027) until the next extraction (`runs/r19_eco.rst`).
 - Layout: sign-off's routing check finds 5,385 markers on r19r1 where the ECO's router counted 62, its DRC deck 206
-  spacing violations, most of them near the clock root, and LVS 24 shorts. Whether the route, the grid or the ECO's
-  router session read from DEF makes them has not been read.
+  spacing violations, most of them near the clock root, and LVS 24 shorts. The DRC check on a finish made straight
+  from the route stage's database passed, so the ECO made those violations. Which of its steps did was not read.
 - `runs/signoff.csv`, which the record check compares with, still holds r11b's figures. The release run writes it
   with `--record`.
 - The ECO does not converge on setup. Each round reads its paths as met and loses them again once the changed nets
