@@ -18,7 +18,7 @@ finish_hash := $(call content_hash,flow/lib/*.tcl flow/stages/finish.tcl scripts
   blocks/$(FLOW_BLOCK)/setup.tcl constraints/*.sdc) $(shell openroad -version) $(shell klayout -v)
 views_hash := $(call content_hash,flow/lib/*.tcl flow/stages/views.tcl \
   blocks/$(FLOW_BLOCK)/setup.tcl constraints/*.sdc) $(shell openroad -version)
-eco_hash := $(call content_hash,flow/lib/*.tcl flow/stages/eco.tcl flow/stages/eco_route.tcl flow/stages/extract.tcl \
+eco_hash := $(call content_hash,flow/lib/*.tcl flow/stages/eco.tcl flow/stages/eco_route.tcl flow/stages/eco_check.tcl \
   blocks/$(FLOW_BLOCK)/setup.tcl blocks/$(FLOW_BLOCK)/eco.tcl blocks/$(FLOW_BLOCK)/repair.tcl constraints/*.sdc) \
   $(shell openroad -version)
 
@@ -61,20 +61,24 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_global.odb $(STAMPS)/route.hash
 	$(OPENROAD) -log $(LOGS)/5_route.log flow/stages/route.tcl
 
 # ECO
-# Timing, slew and capacitance repair on the routed database in two rounds, each
-# with only the nets that it changes and the markers left before it routed again.
-# The second round reads the first round's own extraction.
-$(FLOW_BUILD)/5_eco_1.odb: $(FLOW_BUILD)/5_route.odb $(STAMPS)/eco.hash
+# Timing, slew and capacitance repair on the routed database. Only the nets that
+# it changes and those that the route's markers name are routed again, in up to
+# two passes; after each, a rule check of the saved database with every net as
+# its own names the nets for the next pass, or the last pass is saved as the stage.
+$(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_route.odb $(STAMPS)/eco.hash
 	@mkdir -p $(LOGS)
-	ECO_ROUND=1 $(OPENROAD) -log $(LOGS)/5_eco_1.log flow/stages/eco.tcl
-	ECO_ROUND=1 $(OPENROAD) -log $(LOGS)/5_eco_1_route.log flow/stages/eco_route.tcl
+	rm -f $(FLOW_BUILD)/objects/5_eco_patched_*.def $(FLOW_BUILD)/objects/5_eco_routed_*.odb
+	$(OPENROAD) -log $(LOGS)/5_eco.log flow/stages/eco.tcl
+	for pass in 1 2; do \
+	  ECO_PASS=$$pass $(OPENROAD) -log $(LOGS)/5_eco_route_$$pass.log flow/stages/eco_route.tcl || exit 1; \
+	  ECO_PASS=$$pass $(OPENROAD) -log $(LOGS)/5_eco_check_$$pass.log flow/stages/eco_check.tcl || exit 1; \
+	  test -f $(FLOW_BUILD)/objects/5_eco_patched_$$((pass + 1)).def || break; \
+	done
+	test -f $@
 
-$(FLOW_BUILD)/5_eco_1.spef: $(FLOW_BUILD)/5_eco_1.odb
-	EXTRACT_STAGE=5_eco_1 $(OPENROAD) -log $(LOGS)/5_eco_1_extract.log flow/stages/extract.tcl
-
-$(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco_1.odb $(FLOW_BUILD)/5_eco_1.spef $(STAMPS)/eco.hash
-	ECO_ROUND=2 $(OPENROAD) -log $(LOGS)/5_eco.log flow/stages/eco.tcl
-	ECO_ROUND=2 $(OPENROAD) -log $(LOGS)/5_eco_route.log flow/stages/eco_route.tcl
+# The ECO's own extraction, to read its result before the finish stage.
+$(FLOW_BUILD)/5_eco.spef: $(FLOW_BUILD)/5_eco.odb
+	EXTRACT_STAGE=5_eco $(OPENROAD) -log $(LOGS)/5_eco_extract.log flow/stages/extract.tcl
 
 # FILL, DATABASE AND GDS
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/5_eco.odb $(STAMPS)/finish.hash

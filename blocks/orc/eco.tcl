@@ -12,12 +12,98 @@ foreach inst $kept_cells {
   $inst setDoNotTouch 1
 }
 
+# EARLY LAUNCH
+# A register that starts many failing paths takes its clock from a net nearer the
+# root: its clock pin moves from its leaf buffer's output to that buffer's input,
+# or further up through plain buffers, as far as its own data input has setup room
+# for the earlier capture and its outputs have hold room for the earlier launch.
+# r19's routed database had 591 of its 2,000 worst setup paths starting at one
+# register, append_record[82] on group 1's tree, clocked at 387 ps against 309 ps
+# at the queue heads of group 0 that it feeds; one level is worth about 30 ps
+# there, and its data input has 38 ps. The clock nets that change are routed
+# again, and the extraction is read again for the timing that follows.
+set hub_paths 2000
+set hub_count 10
+set early_margin 5
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+set starts {}
+foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count $hub_paths -endpoint_path_count 1 -scenes slow] {
+  dict incr starts [get_full_name [get_property $path_end startpoint]]
+}
+set early_moves {}
+dict for {start count} $starts {
+  if {$count < $hub_count || [llength [get_ports -quiet $start]] > 0} {
+    continue
+  }
+  set register [get_full_name [get_cells -of_objects [get_pins $start]]]
+  set inst [$block findInst [string map {[ \\[ ] \\]} $register]]
+  set clock_iterm [$inst findITerm CLK]
+  if {$clock_iterm eq "NULL"} {
+    continue
+  }
+  set setup_room [tcl::mathfunc::min {*}[lmap pin [get_pins $register/D] {get_property $pin slack_max}]]
+  set hold_room [tcl::mathfunc::min {*}[lmap pin [get_pins $register/Q*] {get_property $pin slack_min}]]
+  set arrival [get_property [get_pins $register/CLK] arrival_max_rise]
+  set net [$clock_iterm getNet]
+  set target NULL
+  set target_gain 0
+  for {set level 1} {$level <= 3} {incr level} {
+    set buffer [net_driver $net]
+    if {$buffer eq "NULL" || ![string match BUF* [[$buffer getMaster] getName]]} {
+      break
+    }
+    set net [[$buffer findITerm A] getNet]
+    set gain [expr {$arrival - [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
+    if {$setup_room < $gain + $early_margin || $hold_room < $gain + $early_margin} {
+      break
+    }
+    set target $net
+    set target_gain $gain
+  }
+  puts [format "Early launch %s: %d failing paths start here, %.1f ps setup room, %.1f ps hold room, %s" \
+    $register $count $setup_room $hold_room [expr {$target eq "NULL" ? "left" : "moved [format %.1f $target_gain] ps"}]]
+  if {$target ne "NULL"} {
+    lappend early_moves $clock_iterm $target
+  }
+}
+# The pins move after all are chosen, since a change makes the found paths invalid.
+foreach {clock_iterm net} $early_moves {
+  $clock_iterm disconnect
+  $clock_iterm connect $net
+}
+puts "Early launch registers: [expr {[llength $early_moves] / 2}]"
+read_route_parasitics
+report_corner_slack ${eco_stage}_early
+
 # SETUP
-# Sizing and threshold swaps only. A new buffer is planned on the net's global
-# route, and the routes made again above miss some pins of the routed nets, so
-# buffering stopped setup repair with RSZ-0074 on r11's database.
-repair_timing -setup -repair_tns $eco_setup_share -max_iterations $eco_setup_moves \
-  -skip_buffering -skip_gate_cloning -skip_buffer_removal
+# Threshold swaps only. A swap keeps the cell's footprint, pins and wires, so the
+# route's extraction stays true for every net and the cell stays where it is. The
+# resizer times a net that it changed as if it had no wire (EST-0027: read_spef
+# gives the resizer no parasitics of its own), so a pass can end optimistic.
+# After each pass the extraction is read again and the next pass starts from the
+# extraction's timing.
+# r19's ECO sized cells up as well and routed their nets again: its first round
+# read -9.3 ps in its own timing and -48.4 ps in the extraction after routing.
+# No buffer is inserted for setup: a new buffer is planned on the net's global
+# route, which the routed nets no longer have (RSZ-0074 on r11's database).
+# The last pass may also size cells up and swap pins, and those cells' nets are
+# routed again.
+for {set pass 1} {$pass <= $eco_setup_passes} {incr pass} {
+  set moves [expr {$pass < $eco_setup_passes ? "vt_swap" : "vt_swap,sizeup,swap"}]
+  repair_timing -setup -sequence $moves -repair_tns $eco_setup_share -max_iterations $eco_setup_moves
+  read_route_parasitics
+  report_corner_slack ${eco_stage}_setup_$pass
+  if {[sta::worst_slack_scene slow max] >= 0} {
+    break
+  }
+}
 
 # USEFUL SKEW
 # A register that sizing leaves short of setup takes its clock through one more

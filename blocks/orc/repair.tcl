@@ -25,5 +25,6 @@ set cts_setup_share 10
 set cts_setup_moves 0
 set route_setup_share 5
 set route_setup_moves 0
-set eco_setup_share 5
-set eco_setup_moves 100
+set eco_setup_share 100
+set eco_setup_moves 400
+set eco_setup_passes 4

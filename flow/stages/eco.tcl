@@ -2,14 +2,16 @@ source flow/lib/openroad.tcl
 source flow/lib/backend.tcl
 set ::clock_tree_built 1
 
-# ROUNDS
-# The first round repairs against the route stage's extraction and routes the
-# changed nets with the route's markers. The second repairs what is left against
-# the first round's own extraction, so that its few changes and the first round's
-# markers are routed in a short session.
-set eco_round $::env(ECO_ROUND)
-set source_stage [dict get {1 5_route 2 5_eco_1} $eco_round]
-set eco_stage [dict get {1 5_eco_1 2 5_eco} $eco_round]
+# ONE ROUND
+# The ECO repairs against the route stage's extraction. r19's ECO ran in two
+# rounds, since each read its paths as met and lost them once routed (-48.4 ps
+# after the first round's extraction, -63.0 ps after the second's). The cause was
+# the resizer's own parasitics: read_spef does not give it any, so it timed every
+# net that it changed with no wire at all (EST-0027). Threshold swaps, which keep
+# every wire, and timing read again from the extraction after each repair pass
+# (blocks/orc/eco.tcl) replace the second round.
+set source_stage 5_route
+set eco_stage 5_eco
 load_stage_corners $source_stage
 
 # ROUTED STATE
@@ -33,8 +35,13 @@ global_route -congestion_iterations 30
 global_route -start_incremental
 
 # PARASITICS
-read_spef -corner slow $build_dir/$source_stage.spef
-read_spef -corner fast $build_dir/$source_stage.spef
+# The route's one extraction corner is read into both timing corners, as in the
+# route stage. The block's edits read it again after each setup pass.
+proc read_route_parasitics {} {
+  read_spef -corner slow $::build_dir/$::source_stage.spef
+  read_spef -corner fast $::build_dir/$::source_stage.spef
+}
+read_route_parasitics
 report_corner_slack ${eco_stage}_start
 
 # EDITS
@@ -96,8 +103,8 @@ foreach net [$block getNets] {
   }
 }
 # ROUTER MARKERS
-# The route stage and the first round stop with markers left, and every signal
-# net that one of them names is routed again here as well.
+# The route stage stops with markers left, and every signal net that one of them
+# names is routed again here as well.
 set marker_nets {}
 set handle [open $build_dir/reports/${source_stage}_drc.rpt]
 foreach line [split [read $handle] \n] {
@@ -148,10 +155,11 @@ if {[llength $unguided] > 0} {
 # crashed after its last pass while writing its pin access back (r19's ECO, signal
 # 11 in dbITerm::setAccessPoint). Read from the DEF, the same routing ended cleanly.
 # The patched database therefore goes to flow/stages/eco_route.tcl as DEF with its
-# guides, and that session routes the changed nets and saves the stage.
+# guides, for the first of the routing passes that the stage's rule in the flow's
+# make file runs.
 file mkdir $build_dir/objects
-write_def $build_dir/objects/${eco_stage}_patched.def
-write_guides $build_dir/objects/${eco_stage}_patched.guide
+write_def $build_dir/objects/${eco_stage}_patched_1.def
+write_guides $build_dir/objects/${eco_stage}_patched_1.guide
 set handle [open $build_dir/reports/${eco_stage}_markers.rpt w]
 puts $handle "eco_nets_routed [llength $changed]"
 puts $handle "route_marker_nets [dict size $marker_nets]"

@@ -1,10 +1,11 @@
 source flow/lib/openroad.tcl
 source flow/lib/backend.tcl
-set eco_stage [dict get {1 5_eco_1 2 5_eco} $::env(ECO_ROUND)]
+set eco_stage 5_eco
+set pass $::env(ECO_PASS)
 read_platform ss
-read_def $build_dir/objects/${eco_stage}_patched.def
+read_def $build_dir/objects/${eco_stage}_patched_$pass.def
 set_layers
-read_guides $build_dir/objects/${eco_stage}_patched.guide
+read_guides $build_dir/objects/${eco_stage}_patched_$pass.guide
 
 # SUPPLY PINS
 # A database read from DEF has no global connection rules, and without them the
@@ -77,7 +78,7 @@ set eco_route_passes 10
 proc eco_detailed_route {} {
   set held [hold_routed_nets]
   puts "ECO nets held: [dict size $held]"
-  set failed [catch {detailed_route -output_drc $::build_dir/reports/${::eco_stage}_drc.rpt \
+  set failed [catch {detailed_route -output_drc $::build_dir/reports/${::eco_stage}_drc_$::pass.rpt \
     -droute_end_iter $::eco_route_passes -verbose 1} message]
   set markers [detailed_route_num_drvs]
   release_routed_nets $held
@@ -88,7 +89,7 @@ proc eco_detailed_route {} {
 }
 
 set markers [eco_detailed_route]
-if {[check_antennas -report_file $build_dir/reports/${eco_stage}_antennas.rpt] > 0} {
+if {[check_antennas -report_file $build_dir/reports/${eco_stage}_antennas_$pass.rpt] > 0} {
   repair_antennas -iterations 1
   set markers [eco_detailed_route]
 }
@@ -97,7 +98,9 @@ if {![design_is_routed]} {
 }
 puts "ECO detailed route markers: $markers"
 set handle [open $build_dir/reports/${eco_stage}_markers.rpt a]
-puts $handle "router_markers $markers"
+puts $handle "router_markers_$pass $markers"
 close $handle
 
-save_stage $eco_stage
+# The saved database goes to flow/stages/eco_check.tcl, which checks it and
+# either saves the stage or writes the nets for another pass.
+write_db $build_dir/objects/${eco_stage}_routed_$pass.odb
