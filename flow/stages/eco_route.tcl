@@ -21,9 +21,41 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 # special net, its wires copied into special wires and its own wire set aside,
 # so that the router sees it as fixed shapes, routes and checks only the changed
 # nets against it, and the held wire is put back unchanged afterwards.
+#
+# A held net is checked only as a blockage is: the router applies no end-of-line
+# or corner rule on its side. r21's first pass ended with 26 router markers where
+# the rule check of its saved database found 4,277, and in a 14 um window of r19's
+# ECO the nets that the check's markers named were half rerouted, half held.
+# So a net with any wire within a bin of the changed nets'
+# guides stays a routed net of its own: the router keeps its wires in its first
+# passes (nets with wires are left alone there) and checks it in full, and it
+# can rip it up where a marker lies.
+set near_bin 1.0   ;# um
+proc guide_bins {} {
+  set block [ord::get_db_block]
+  set step [expr {int($::near_bin * [$block getDbUnitsPerMicron])}]
+  set bins {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      for {set i [expr {[$box xMin] / $step - 1}]} {$i <= [$box xMax] / $step + 1} {incr i} {
+        for {set j [expr {[$box yMin] / $step - 1}]} {$j <= [$box yMax] / $step + 1} {incr j} {
+          dict set bins $i,$j 1
+        }
+      }
+    }
+  }
+  return [list $step $bins]
+}
+
 proc hold_routed_nets {} {
   set block [ord::get_db_block]
+  lassign [guide_bins] step bins
   set held {}
+  set near 0
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
   foreach net [$block getNets] {
@@ -31,7 +63,8 @@ proc hold_routed_nets {} {
       continue
     }
     set wire [$net getWire]
-    set swire [odb::dbSWire_create $net ROUTED]
+    set shapes {}
+    set is_near 0
     set paths [odb::dbWirePathItr]
     $paths begin $wire
     while {[$paths getNextPath $path]} {
@@ -43,12 +76,42 @@ proc hold_routed_nets {} {
           if {$via eq "NULL"} {
             set via [$shape getVia]
           }
-          odb::dbSBox_create $swire $via $x $y NONE
+          lappend shapes [list via $via $x $y]
+          if {[dict exists $bins [expr {$x / $step}],[expr {$y / $step}]]} {
+            set is_near 1
+          }
         } else {
           set box [$shape getBox]
-          odb::dbSBox_create $swire [$shape getTechLayer] \
-            [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+          set x0 [$box xMin]
+          set y0 [$box yMin]
+          set x1 [$box xMax]
+          set y1 [$box yMax]
+          lappend shapes [list box [$shape getTechLayer] $x0 $y0 $x1 $y1]
+          if {!$is_near} {
+            for {set i [expr {$x0 / $step}]} {$i <= $x1 / $step && !$is_near} {incr i} {
+              for {set j [expr {$y0 / $step}]} {$j <= $y1 / $step} {incr j} {
+                if {[dict exists $bins $i,$j]} {
+                  set is_near 1
+                  break
+                }
+              }
+            }
+          }
         }
+      }
+    }
+    if {$is_near} {
+      incr near
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape $shapes {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape kind via x y
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        lassign $shape kind layer x0 y0 x1 y1
+        odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
       }
     }
     $wire detach
@@ -57,6 +120,7 @@ proc hold_routed_nets {} {
     $net setSpecial
     dict set held [$net getName] $wire
   }
+  puts "ECO nets left as routed nets near the changed ones: $near"
   return $held
 }
 
