@@ -955,6 +955,13 @@ input each have 40 ps to spare. The case that called for it is the appended reco
 queue heads on group 0's register tree, where the heads were clocked about 77 ps before the record on r19's routed
 database. Hold repair runs after these buffers, so the later edge at the scan inputs is covered.
 
+The ECO can also clock a single register earlier. A register that starts at least 10 of the 2,000 worst failing
+setup paths takes its clock from its leaf buffer's input instead of its output, or from up to two tree buffers
+further up, as far as the setup check at its data input and the hold checks of its outputs each keep 5 ps to spare
+after the gain. On r19's routed database this moved ``append_record[82]`` by 30.2 ps (591 of the 2,000 paths start
+there) and two other registers by 35.4 and 32.2 ps; ``append_record[18]`` stays, since its own data input is short.
+The register stays behind its group's root gate, so its gating does not change.
+
 Power grid and IR
 -----------------
 

@@ -351,3 +351,33 @@ hold at the fast corner. Area is standard-cell area from the stage's database, o
      - 3 (ECO router)
      - 76,157
      - r19_eco.rst
+   * - r19route, routing check
+     - 7c846b7
+     - finish straight from r19's ``5_route.odb``, ``signoff run --only routing`` (``-j 6``)
+     - 
+     - 
+     - 
+     - 
+     - about 45 (sign-off's routing check), mostly at the completion queue's odd regfile
+     - 
+     - r21_eco.rst
+   * - r21
+     - de48f72
+     - ECO from r19's route: 848 threshold swaps, 171 skew buffers, 485 hold buffers, 1,387 nets; routing pass 1 and its check, then stopped
+     - -29.2 (ECO's SPEF timing before skew buffers)
+     - -1.20
+     - 
+     - 
+     - 26 (ECO router), 4,277 (rule check of its database)
+     - 
+     - r21_eco.rst
+   * - r22
+     - 262e6be
+     - ECO from r19's route with early launch: 481 threshold swaps, 16 skew buffers, 440 hold buffers, 997 nets; routing pass 1 with near nets as routed nets, not finished when recorded
+     - -7.4 (ECO's SPEF timing before skew buffers), met in its own timing after them
+     - -0.05
+     - 
+     - 
+     - 13,934 after the router's iteration 0
+     - 
+     - r21_eco.rst

@@ -20,9 +20,20 @@ Setup, routing, DRC, LVS and the record failed and slew is open. Clocks and the 
 pending rows under which nothing failed any more, and those rows are now removed. The other 22 checks passed, among
 them bench, mutants, coverage, gatesim, equiv, rtl, crossings, grid, ir, power, sdc, constrained and exceptions.
 
-The ECO's second round stopped on unrouted nets at 543dba2. Run again with the fix of fe86559 it routed 213 nets to
-3 markers, but its own extraction reads -63.0 ps of setup (TNS -7.9 ns), so the present flow's final database is no
-better than r19r1's, and it has not been through sign-off.
+Since r19r1 the ECO has changed (de48f72, 262e6be; `runs/r21_eco.rst`), and no database of the present flow has
+reached sign-off:
+
+- Setup: the route's worst paths mostly start at one register, `append_record[82]`, clocked later on group 1's tree
+  than the queue heads it feeds on group 0's. The ECO now takes such a register's clock from nearer the root, swaps
+  thresholds with the route's SPEF read again after each pass, and adds skew buffers only for what is left. On r19's
+  route this read -7.4 ps against the route's SPEF before 16 skew buffers, and met after them in the ECO's own timing
+  (r22). Those figures are before routing.
+- Layout: r19r1's thousands of routing-check markers and its DRC violations come from the ECO's router session, which
+  held unchanged nets as special nets and applied no end-of-line or corner rule on their side. The route itself had
+  about 45 markers in sign-off's routing check. The router now keeps the nets near the changed ones as its own, and
+  each routing pass is checked with every net as its own. r22's router with this change was in its second iteration
+  (13,934 markers after its first, each iteration about 40 minutes) when these records were written, so it has no
+  result on record.
 
 ## Targets and results
 
@@ -56,19 +67,18 @@ The macros have typical views only, so every timing and power figure that includ
 
 Each open item of sign-off has a row in `signoff/pending` with its figure and cause.
 
-- Setup misses by 48.4 ps at SS in func, on the appended record into the non-posted queue's heads. The paths are
-  clocked about 65 ps later at launch (group 1's tree) than at capture (group 0's register tree), and a BUFx6f that
-  drives 28 loads across the queue band ends each of them. The ECO's own timing reads such paths as met, because
-  it times a changed net without wires (EST-0027) until the next extraction (`runs/r19_eco.rst`).
+- Setup misses by 48.4 ps at SS in func on r19r1, on the appended record into the non-posted queue's heads. 591 of
+  the route's 2,000 worst paths start at `append_record[82]`, clocked at 387 ps against 309 to 360 ps at the heads.
+  r22's ECO (early launch, threshold swaps against the extraction, 16 skew buffers) reads met before routing; it has
+  not been routed through or signed off (`runs/r21_eco.rst`).
 - Layout: sign-off's routing check finds 5,385 markers on r19r1 where the ECO's router counted 62, its DRC deck 206
-  spacing violations, most of them near the clock root, and LVS 24 shorts. The DRC check on a finish made straight
-  from the route stage's database passed, so the ECO made those violations. Which of its steps did was not read.
+  spacing violations and LVS 24 shorts. The router checked held nets as blockages (no end-of-line or corner rule on
+  their side); r21's first routing pass left 26 router markers and 4,277 in the rule check of its database. The
+  route's own markers at the completion queue's odd regfile (about 45 in the routing check) remain to be routed
+  away. The router now keeps nearby nets as its own, which makes each of its first three iterations about 40
+  minutes over the whole die (r22, unfinished).
 - `runs/signoff.csv`, which the record check compares with, still holds r11b's figures. The release run writes it
   with `--record`.
-- The ECO does not converge on setup. Each round reads its paths as met and loses them again once the changed nets
-  are routed: round 1 read met and then -48.4 ps, round 2 read met and then -63.0 ps. Timing the changed nets with
-  an estimate of their wires is the next step, and the appended record's long fanout across the queue band needs
-  buffering ahead of routing.
 - Slew: 12 pins over 320 ps at SS in every mode (worst 342.9 ps), at the ends of long nets.
 - Functional IR is within its limit by 1.2 mV (2.83% against 3%), on the macros' estimated 3 mW an access.
 - Clock tree: 387.9 ps of mean insertion against about 380 aimed at, 60.5 ps of spread over the core registers.
