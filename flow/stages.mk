@@ -65,15 +65,32 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_global.odb $(STAMPS)/route.hash
 # it changes and those that the route's markers name are routed again, in up to
 # two passes; after each, a rule check of the saved database with every net as
 # its own names the nets for the next pass, or the last pass is saved as the stage.
-$(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_route.odb $(STAMPS)/eco.hash
+# Each session's output is a file of its own, so that a stopped stage resumes at
+# the session that did not end: a routing pass takes hours with the near nets as
+# routed nets, and the edits before it about an hour.
+ECO_OBJECTS := $(FLOW_BUILD)/objects
+
+$(ECO_OBJECTS)/5_eco_patched_1.def: $(FLOW_BUILD)/5_route.odb $(STAMPS)/eco.hash
 	@mkdir -p $(LOGS)
-	rm -f $(FLOW_BUILD)/objects/5_eco_patched_*.def $(FLOW_BUILD)/objects/5_eco_routed_*.odb
+	rm -f $(FLOW_BUILD)/5_eco.odb $(ECO_OBJECTS)/5_eco_patched_*.def $(ECO_OBJECTS)/5_eco_routed_*.odb \
+	  $(FLOW_BUILD)/reports/5_eco_check_*.rpt
 	$(OPENROAD) -log $(LOGS)/5_eco.log flow/stages/eco.tcl
+
+# A pass's routed database and its check report are made again only when they are
+# older than the pass's DEF and database.
+$(FLOW_BUILD)/5_eco.odb: $(ECO_OBJECTS)/5_eco_patched_1.def
 	for pass in 1 2; do \
-	  ECO_PASS=$$pass $(OPENROAD) -log $(LOGS)/5_eco_route_$$pass.log flow/stages/eco_route.tcl || exit 1; \
-	  ECO_PASS=$$pass $(OPENROAD) -log $(LOGS)/5_eco_check_$$pass.log flow/stages/eco_check.tcl || exit 1; \
-	  test -f $(FLOW_BUILD)/objects/5_eco_patched_$$((pass + 1)).def || break; \
-	done
+	  patched=$(ECO_OBJECTS)/5_eco_patched_$$pass.def; \
+	  routed=$(ECO_OBJECTS)/5_eco_routed_$$pass.odb; \
+	  check=$(FLOW_BUILD)/reports/5_eco_check_$$pass.rpt; \
+	  if [ ! $$routed -nt $$patched ]; then \
+	    ECO_PASS=$$pass $(OPENROAD) -log $(LOGS)/5_eco_route_$$pass.log flow/stages/eco_route.tcl || exit 1; \
+	  fi; \
+	  if [ ! $$check -nt $$routed ]; then \
+	    ECO_PASS=$$pass $(OPENROAD) -log $(LOGS)/5_eco_check_$$pass.log flow/stages/eco_check.tcl || exit 1; \
+	  fi; \
+	  test -f $@ && break; \
+	done; \
 	test -f $@
 
 # The ECO's own extraction, to read its result before the finish stage.

@@ -19,8 +19,7 @@ set die [$block getDieArea]
 set width [expr {([$die dx] + $check_strips - 1) / $check_strips}]
 set names {}
 set markers 0
-set report $build_dir/reports/${eco_stage}_check_$pass.rpt
-set summary [open $report w]
+set marker_lines {}
 for {set strip 0} {$strip < $check_strips} {incr strip} {
   set x0 [expr {[$die xMin] + $strip * $width}]
   set strip_report $build_dir/reports/${eco_stage}_check_${pass}_$strip.rpt
@@ -30,7 +29,7 @@ for {set strip 0} {$strip < $check_strips} {incr strip} {
   foreach line [split [read $handle] \n] {
     if {[string match "violation type:*" $line]} {
       incr markers
-      puts $summary $line
+      lappend marker_lines $line
     }
     foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
       dict set names $name 1
@@ -38,7 +37,6 @@ for {set strip 0} {$strip < $check_strips} {incr strip} {
   }
   close $handle
 }
-close $summary
 puts "ECO check $pass: $markers markers naming [dict size $names] nets"
 
 # ANOTHER PASS OR THE STAGE
@@ -67,8 +65,16 @@ puts $handle "check_markers_$pass $markers"
 puts $handle "check_nets_rerouted_$pass [llength $rerouted]"
 close $handle
 
+# The pass's report is written last, after the stage or the next pass's DEF, since
+# the stage's rule takes it as the sign that the check has ended.
+proc write_check_report {lines} {
+  set handle [open $::build_dir/reports/${::eco_stage}_check_$::pass.rpt w]
+  puts $handle [join $lines \n]
+  close $handle
+}
 if {[llength $rerouted] == 0} {
   save_stage $eco_stage
+  write_check_report $marker_lines
   exit
 }
 
@@ -85,3 +91,4 @@ foreach net $rerouted {
 set next [expr {$pass + 1}]
 write_def $build_dir/objects/${eco_stage}_patched_$next.def
 write_guides $build_dir/objects/${eco_stage}_patched_$next.guide
+write_check_report $marker_lines
