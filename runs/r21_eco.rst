@@ -130,5 +130,9 @@ What the runs show, and what is next
   work. Slew buffers, pin swaps and size-ups also route nets again.
 * The route's own markers at the completion queue's odd regfile (about 45 in the routing check) are routed again in
   the ECO with the other changes; whether the router clears them there is not known yet.
-* The stage is not resumable: a stop during the router loses the ECO's first session as well (about 55 minutes).
+* The stage now resumes at the session that did not end (a91187a): each session's output is a file of its own,
+  and the check report is written last. r22's edits ran with the scripts of de48f72 and its router with those of
+  262e6be, whose ECO files are the same as a91187a's apart from the check, which had not run yet; its build folder's
+  ECO stamp was therefore set to a91187a's content hash, with its old date, so that its saved edits and any saved
+  pass are taken up again rather than made anew.
 
