@@ -106,7 +106,8 @@ r22 (de48f72 and 262e6be)
      - 997 (32)
    * - Router, pass 1
      - 63,545 nets left as routed nets near the changes, 11,423 held; 13,934 markers after iteration 0 (37.5 min,
-       peak 32.4 GB), 1,481 after iteration 1 (57 min); RESULT_PASS1
+       peak 32.4 GB), 1,481 after iteration 1 (57 min); 1,301 at 70% of iteration 2 (about 50 min
+       into it), where this record was written
    * - Rule check of the saved database
      - not reached when this record was written
 

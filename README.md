@@ -31,13 +31,14 @@ reached sign-off:
 - Layout: r19r1's thousands of routing-check markers and its DRC violations come from the ECO's router session, which
   held unchanged nets as special nets and applied no end-of-line or corner rule on their side. The route itself had
   about 45 markers in sign-off's routing check. The router now keeps the nets near the changed ones as its own, and
-  each routing pass is checked with every net as its own. r22's router with this change was in its second iteration
-  (13,934 markers after its first, each iteration about 40 minutes) when these records were written, so it has no
-  result on record.
+  each routing pass is checked with every net as its own. r22's router with this change was in its third iteration
+  (13,934 markers after the first, 1,481 after the second, 40 to 60 minutes each) when these records were written,
+  so it has no result on record.
 
 ## Targets and results
 
-Figures are from r19r1 (flow of 543dba2, RTL unchanged since f572f66) unless a run is named. Earlier runs are listed
+Figures are from r19r1 (flow of 543dba2, RTL unchanged since f572f66) unless a run is named; the flow has changed
+since (ECO, see Status), and no later run has been signed off. Earlier runs are listed
 in `runs/runs.rst` with their records.
 
 | Target | Specification | Result | Source |
