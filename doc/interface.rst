@@ -420,9 +420,11 @@ Ring nodes are joined in a daisy chain on ``ring_clk``. A frame is 56 bits, move
 A node forwards a response unchanged, and a request with nonzero hops with hops less one. A request with zero hops is
 served. The node replaces it by a response with hops 0 that keeps the request's write bit and address. Its data field
 carries the read data of a read answered with status 00 or 10 (zero for status 10), and otherwise the request's data
-field unchanged. A frame leaves a node two ``ring_clk`` cycles after it enters, except a served request, which leaves as
-a response when its access is done. The ring master keeps one request outstanding. A request for this node that arrives
-while the node serves another is answered at once with status busy. When a forwarded frame and a finished response are
+field unchanged. A frame leaves a node two ``ring_clk`` cycles after it enters, except a request served in the core
+domain, which leaves as a response when its access is done. A request answered at once leaves as a response two cycles
+after it enters. The ring master keeps one request outstanding. A request for this node that arrives while the node
+serves another is answered at once with status busy. The node serves a request until the edge that puts its response
+on ``ring_out``, and a request sampled at that edge is served. When a forwarded frame and a finished response are
 due in the same cycle, the forwarded frame goes first and the response follows in the next free cycle.
 
 Every address except ``RING_ID`` is served in the core domain, so its accesses cross the bridge and take several
@@ -591,7 +593,7 @@ by ``COUNTER_CLEAR``. An increment in the cycle of the clear is lost.
      - ``BIST_STATUS``
      - RO
      - 0
-     - [0] running, [1] done, [2] passed, [17:8] failing memories
+     - [0] running, [1] done, [2] passed, [17:8] failing memories. A start clears bits [17:1].
 
 While it is not frozen, the trace takes the egress record of every header counted in ``EGRESS_HEADERS``, in the order
 the headers arrived, lane 0 first, in slots that count up and wrap at 512. Dropped and skipped headers are not traced.
@@ -610,7 +612,8 @@ restart at 0. When it ends, ``BIST_STATUS`` gives the result and checking starts
 * Records already read out of the log for the stream (at most two) are not cleared, and still leave at
   ``violation_data``.
 * The test overwrites every memory, so after a passing test every log and trace slot reads as zero.
-* A read of ``LOG_DATA*`` or ``TRACE_DATA*`` while the test runs is answered with status 00 and data of no meaning.
+* A read of ``LOG_DATA*``, or of ``TRACE_DATA*`` while the trace is frozen, while the test runs is answered with status
+  00 and data of no meaning.
 
 Failing-memory bits, from bit 8 up: posted queue even and odd, non-posted queue even and odd, completion queue even and
 odd, trace even and odd, log low and high half.
@@ -720,7 +723,7 @@ outcome can occur.
    * - Memory test started during traffic
      - Headers in flight are lost and records are discarded, except the two at most already read for the stream. The
        checker restarts empty when the test ends.
-   * - ``LOG_DATA*`` or ``TRACE_DATA*`` read while the memory test runs
+   * - ``LOG_DATA*`` read, or ``TRACE_DATA*`` read while the trace is frozen, while the memory test runs
      - Status 00, data of no meaning.
    * - Core reset during a memory test
      - The test stops, and ``BIST_STATUS`` returns to 0.
