@@ -48,7 +48,7 @@ $(eval $(call stamp_rule,global_place,$(global_place_hash)))
 $(eval $(call stamp_rule,place,$(place_hash)))
 include flow/stages.mk
 
-.PHONY: FORCE synth floorplan floorplan-trial global-place place ci-place check-placed check-floorplan early model sim signoff-bench ci clean
+.PHONY: FORCE synth floorplan floorplan-trial global-place place ci-place check-placed check-floorplan early model sim signoff-bench hash-check ci clean
 
 # FLOW STAGES
 synth: $(FLOW_BUILD)/1_synth.v
@@ -140,10 +140,14 @@ signoff: finish views
 # The bench, mutants and coverage share no file with the flow, so they run beside it.
 # The flow stops at global placement, whose database the three checks then read side
 # by side (about 3, 8 and 0.5 minutes).
+hash-check:
+	python3 scripts/posted_hash_aliases.py
+
 ci_checks := ci-place early check-floorplan
 ci:
 	@mkdir -p $(LOGS)
 	status=0; \
+	$(MAKE) hash-check || status=1; \
 	$(MAKE) signoff-bench > $(LOGS)/ci_signoff_bench.log 2>&1 & bench=$$!; \
 	jobs=""; \
 	if $(MAKE) $(FLOW_BUILD)/3_1_global_place.odb; then \

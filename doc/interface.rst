@@ -261,10 +261,10 @@ The key is bits [30:0]. The discriminator is:
 * completion: {tag[9:0], (BC[11:9] + BC[8:6]) mod 8};
 * posted: {RO, H}, where H is a 12-bit hash.
 
-H folds the 58-bit vector P = {T, Length[9:0], A[31:2], DW1[7:0]} as
-P[11:0] ^ P[23:12] ^ P[35:24] ^ P[47:36] ^ {2'b00, P[57:48]}, where T is the tag with its bit order reversed
-(T[9] = tag[0]). The reversal keeps a tag that counts up in step with the address (64 B writes with tags 0, 1, 2 and
-so on) from cancelling the address bits that it would otherwise fall on.
+H is the remainder of the 58-bit vector P = {tag[9:0], Length[9:0], A[31:2], DW1[7:0]}, taken as a polynomial over GF(2)
+with P[57] the coefficient of x^57, divided by x^12 + x^10 + x^9 + x^8 + x^6 + x^2 + 1. Writes whose tag counts up from
+0 in step with an address that steps by a power of two from 32 B to 4 KB, from a base aligned to 4,096 steps (64 B
+writes at 0xA0000000 with tags 0, 1, 2 and so on), keep distinct hashes over 4,096 consecutive writes.
 
 For a read that starts on a piece boundary, the completion sum keeps the eight pieces of a 4 KB read at 512 B apart, and
 any seven consecutive pieces at 64, 128 and 256 B. A first piece shorter than the piece size (a read that starts off the

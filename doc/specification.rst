@@ -404,9 +404,19 @@ When two aliased records leave in reverse order, the alias hides:
 
 The aliases that occur are completion pieces of one request that are seven or more pieces apart at 64, 128 or 256 B
 (never at 512 B for a read of up to 4 KB), a short first piece and a later piece of a read that starts off a piece
-boundary (a 96 B read at offset 0x20 in 64 B pieces gives byte counts 96 and 64, one key), and posted TLPs of one requester with equal RO and equal hash (about one
-pair in 4,096). Where a requester breaks the tag rule, an alias of two non-posted requests can invent a report. The
-message model and the bench run ``aliases`` must show the stated cases.
+boundary (a 96 B read at offset 0x20 in 64 B pieces gives byte counts 96 and 64, one key), and posted TLPs of one
+requester with equal RO and equal hash. Where a requester breaks the tag rule, an alias of two non-posted requests can
+invent a report. The message model and the bench run ``completions`` must show the stated cases.
+
+The posted hash (Interface, Records and keys) is a linear map of rank 12 from the 58 bits of P onto 12 bits, so each
+hash value is taken by 2^46 vectors and two posted TLPs whose P differ at random share a hash with a chance of one in
+4,096. Traffic is not random, so the likely patterns are checked by ``scripts/posted_hash_aliases.py`` (``make
+hash-check``, run in CI):
+
+* Writes whose tag counts from 0 in step with the address from an aligned base, at strides of 32 B to 4 KB, keep 4,096
+  distinct hashes over 4,096 writes.
+* With the base and the first tag drawn at random, 927 of 9,072,000 pairs of writes within 64 of each other alias, 0.42
+  in 4,096.
 
 Verdict, log and bursts
 -----------------------

@@ -34,6 +34,19 @@ module orc_classifier
   logic [1:0]            bad_flag;
   logic [1:0]            skipped_flag;
 
+  // POSTED HASH
+  // Remainder of the input divided by x^12 + x^10 + x^9 + x^8 + x^6 + x^2 + 1
+  localparam logic [11:0] HASH_POLYNOMIAL = 12'h745;
+
+  function automatic logic [11:0] posted_hash(input logic [57:0] data);
+    logic [11:0] remainder;
+    remainder = '0;
+    for (int b = 57; b >= 0; b--) begin
+      remainder = {remainder[10:0], data[b]} ^ (remainder[11] ? HASH_POLYNOMIAL : 12'h000);
+    end
+    return remainder;
+  endfunction
+
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     logic [31:0] dw0;
     logic [31:0] dw1;
@@ -43,7 +56,6 @@ module orc_classifier
     logic [4:0]  kind;
     logic [9:0]  tag;
     logic [31:0] address_word;
-    logic [9:0]  tag_reversed;
     logic [57:0] hash_input;
     logic [11:0] hash;
     logic [2:0]  byte_count_sum;
@@ -102,10 +114,10 @@ module orc_classifier
     assign header_completer_id[lane] = dw1[31:16];
 
     // DISCRIMINATOR
-    // The tag enters reversed, so a tag counting with a 64 B address stride does not cancel it.
-    assign tag_reversed = {tag[0], tag[1], tag[2], tag[3], tag[4], tag[5], tag[6], tag[7], tag[8], tag[9]};
-    assign hash_input = {tag_reversed, dw0[9:0], address_word[31:2], dw1[7:0]};
-    assign hash = hash_input[11:0] ^ hash_input[23:12] ^ hash_input[35:24] ^ hash_input[47:36] ^ {2'b00, hash_input[57:48]};
+    // The hash is a remainder modulo a primitive polynomial, not a fold, so a tag that
+    // counts in step with the address at any power-of-two stride cannot cancel it.
+    assign hash_input = {tag, dw0[9:0], address_word[31:2], dw1[7:0]};
+    assign hash = posted_hash(hash_input);
     assign byte_count_sum = dw1[11:9] + dw1[8:6];
 
     always_comb begin

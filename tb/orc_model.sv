@@ -101,8 +101,14 @@ package orc_model_pkg;
   } merge_key_t;
 
   // HEADER DECODE
+  // Remainder of p over GF(2), P[57] the coefficient of x^57, divided by x^12 + x^10 + x^9 + x^8 + x^6 + x^2 + 1
   function automatic bit [11:0] posted_hash(bit [57:0] p);
-    return p[11:0] ^ p[23:12] ^ p[35:24] ^ p[47:36] ^ {2'b00, p[57:48]};
+    bit [57:0] remainder;
+    remainder = p;
+    for (int b = 57; b >= 12; b--)
+      if (remainder[b])
+        remainder ^= 58'(13'h1745) << (b - 12);
+    return remainder[11:0];
   endfunction
 
   function automatic bit skip_register_hit(bit [16:0] skip, bit [7:0] format_type);
@@ -123,7 +129,7 @@ package orc_model_pkg;
       bit [31:0] address;
       bit [11:0] byte_count;
       bit [2:0] byte_count_sum;
-      bit [57:0] fold;
+      bit [57:0] hashed;
 
       dw0 = header[31:0];
       dw1 = header[63:32];
@@ -171,11 +177,11 @@ package orc_model_pkg;
       info.completer = dw1[31:16];
       byte_count = dw1[11:0];
       byte_count_sum = byte_count[11:9] + byte_count[8:6];
-      fold = {{<<{info.tag}}, dw0[9:0], address[31:2], dw1[7:0]};
+      hashed = {info.tag, dw0[9:0], address[31:2], dw1[7:0]};
       case (info.class_code)
         NON_POSTED: info.discriminator = {info.tag, address[8:6]};
         COMPLETION: info.discriminator = {info.tag, byte_count_sum};
-        default: info.discriminator = {info.ro, posted_hash(fold)};
+        default: info.discriminator = {info.ro, posted_hash(hashed)};
       endcase
       info.key = {info.class_code, info.requester, info.discriminator};
       return info;

@@ -1098,6 +1098,34 @@ module orc_tb;
     $finish;
   endtask
 
+  // EXPECTATIONS WRITTEN BY HAND
+  // Directed cases state their outcome here as well, so a behaviour that the model shares cannot hide
+  bit [127:0] picked[$];
+
+  // Records taken from the stream since mark whose h key carries the requester ID
+  function automatic void pick_records(int mark, bit [15:0] requester);
+    picked.delete();
+    for (int i = mark; i < log_records.size(); i++) begin
+      violation_t v;
+      v = unpack_violation(log_records[i]);
+      if (v.h_key[28:13] == requester)
+        picked.push_back(log_records[i]);
+    end
+  endfunction
+
+  function automatic void expect_growth(string label, string name, longint baseline, longint later, longint expected);
+    if (later - baseline != expected)
+      fail($sformatf("%s: %s grew by %0d, expected %0d", label, name, later - baseline, expected));
+  endfunction
+
+  // A kind-4 report carries the h fields alone
+  function automatic bit unmatched_report(bit [127:0] data, bit h_lane);
+    violation_t v;
+    v = unpack_violation(data);
+    return v.kind == KIND_UNMATCHED && v.unconfirmed && v.count == 0 && v.h_lane == h_lane && v.j_lane == 1'b0 &&
+           v.j_requester == 16'h0 && v.j_time == 32'h0;
+  endfunction
+
   // SHARED STIMULUS
   function automatic header_t completion_piece(bit [15:0] requester, bit [9:0] tag, int byte_count,
                                                bit ro = 1'b0, bit ido = 1'b0);
@@ -1820,6 +1848,9 @@ module orc_tb;
     tlp_egress_status[1] = 16'hFFE0;
     play("status bits that are not read", "0 1", "1 0", "1>0/0");
 
+    // 64 B writes whose tag counts with the address keep distinct posted keys
+    tags_with_address();
+
     // Unmatched reports
     void'(add(posted(REQUESTER_A)));
     play("header with no record", "", "0", "0/4");
@@ -1837,6 +1868,65 @@ module orc_tb;
     play("two unmatched headers in one cycle, reports off", "", "0 1", "");
     check_counters();
     set_control(CONTROL_DEFAULT);
+  endtask
+
+  // Writes P0 to P48 of one requester, tag i at 0xA0000000 + 64 i, RO set on all but P0 and P48. P1 to P48 leave
+  // in order 13 cycles after the last ingress and P0 last, so P48 passes P0 and nothing else breaks a rule.
+  task automatic tags_with_address();
+    localparam bit [15:0] WRITER = 16'h0450;
+    longint baseline[COUNTERS];
+    longint later[COUNTERS];
+    header_t writes[49];
+    header_info_t info;
+    string egress;
+    int mark;
+    int found;
+    bit hashes[bit [11:0]];
+    violation_t v;
+
+    for (int i = 0; i < 49; i++) begin
+      writes[i] = memory_write(WRITER, 10'(i), 64'hA000_0000 + 64'(64 * i), 10'd16, i != 0 && i != 48, 1'b0, 8'hFF);
+      void'(add(writes[i]));
+    end
+    egress = "";
+    for (int i = 1; i <= 48; i++)
+      egress = {egress, $sformatf("%0d|", i)};
+    for (int i = 0; i < 11; i++)
+      egress = {egress, ".|"};
+    egress = {egress, "0"};
+
+    read_counters(baseline);
+    mark = log_records.size();
+    play("P48 passes P0 behind 47 writes with RO", sequence_layout(0, 49, 1), egress, "48>0/0", 13);
+    drain();
+    read_counters(later);
+
+    expect_growth("P48 passes P0", "CHECKED", baseline[CHECKED], later[CHECKED], 49);
+    expect_growth("P48 passes P0", "VIOLATIONS", baseline[VIOLATIONS], later[VIOLATIONS], 1);
+    expect_growth("P48 passes P0", "UNMATCHED", baseline[UNMATCHED], later[UNMATCHED], 0);
+    pick_records(mark, WRITER);
+    info = decode(writes[48], 17'h0, 17'h0);
+    found = 0;
+    foreach (picked[i]) begin
+      v = unpack_violation(picked[i]);
+      if (v.kind == 4'd0 && !v.unconfirmed && v.count == 0 && v.h_key == info.key && v.h_lane == 1'b0 &&
+          v.j_lane == 1'b0 && v.j_requester == WRITER && v.h_time - v.j_time == 32'd108)
+        found++;
+      else
+        fail($sformatf("P48 passes P0: record other than h = P48, j = P0: %s", describe_violation(picked[i])));
+    end
+    if (found != 1)
+      fail($sformatf("P48 passes P0: %0d kind-0 records with h = P48 and j = P0, expected 1", found));
+
+    // The model keeps 4,096 writes of this pattern apart, as the Interface states in Records and keys
+    for (int i = 0; i < 4096; i++) begin
+      info = decode(memory_write(WRITER, 10'(i), 64'hA000_0000 + 64'(64 * i), 10'd16, 1'b0, 1'b0, 8'hFF), 17'h0,
+                    17'h0);
+      hashes[info.discriminator[11:0]] = 1'b1;
+    end
+    if (hashes.num() != 4096)
+      fail($sformatf("bench self-check: 4,096 writes with the tag counting with the address give %0d posted hashes",
+                     hashes.num()));
   endtask
 
   // COMPLETIONS AND KEY ALIASES
@@ -1901,7 +1991,7 @@ module orc_tb;
 
     // Posted hash aliases: A (no RO), X, B (RO) with A and B aliased, egress B, A, X
     a = memory_write(REQUESTER_A, 10'h011, 64'h0000_0000_1234_5670, 10'd1, 1'b0);
-    b = memory_write(REQUESTER_A, 10'h011, 64'h0000_0000_1234_5670 ^ 64'h4004, 10'd1, 1'b1);
+    b = memory_write(REQUESTER_A, 10'h011, 64'h0000_0000_1234_5670 ^ 64'h5D14, 10'd1, 1'b1);
     x = posted(REQUESTER_A);
     first = decode(a, 17'h0, 17'h0);
     second = decode(b, 17'h0, 17'h0);
@@ -1917,27 +2007,28 @@ module orc_tb;
     play("A, X, B with RO, egress in order", "0|1|2", "0|1|2", "");
     void'(add(a));
     void'(add(x));
-    void'(add(memory_write(REQUESTER_A, 10'h011, 64'h0000_0000_1234_5670 ^ 64'h4004, 10'd1, 1'b0)));
+    void'(add(memory_write(REQUESTER_A, 10'h011, 64'h0000_0000_1234_5670 ^ 64'h5D14, 10'd1, 1'b0)));
     play("A, X, B without RO: the alias names another pass", "0|1|2", "2|0|1", "0>1/0");
 
-    // Aliases through each part of the hashed vector, all hiding a reordering
+    // Aliases through each part of the hashed vector, all hiding a reordering. Each pair differs by a multiple of
+    // the hash divisor, 0x1745 placed on the address word alone or x^k mod 0x1745 paired with bit k elsewhere.
     void'(add(memory_write(REQUESTER_A, 10'h012, 64'h0000_0000_0000_2000, 10'd1, 1'b0, 1'b0, 8'h0F)));
-    void'(add(memory_write(REQUESTER_A, 10'h012, 64'h0000_0000_0000_2000, 10'd0, 1'b0, 1'b0, 8'h0B)));
+    void'(add(memory_write(REQUESTER_A, 10'h012, 64'h0000_0000_0000_2000, 10'd30, 1'b0, 1'b0, 8'hC5)));
     play("alias through length and byte enables", "0|1", "1|0", "");
     void'(add(memory_write(REQUESTER_A, 10'h013, 64'h0000_0000_0000_3000, 10'd1)));
-    void'(add(memory_write(REQUESTER_A, 10'h012, 64'h0000_0000_0000_3008, 10'd1)));
-    play("alias through tag bit 0 and address bit 3", "0|1", "1|0", "");
-    void'(add(memory_write(REQUESTER_A, 10'h113, 64'h0000_0000_0000_4000, 10'd1, 1'b0, 1'b0, 8'h0F)));
-    void'(add(memory_write(REQUESTER_A, 10'h013, 64'h0000_0000_0000_4000, 10'd1, 1'b0, 1'b0, 8'h0D)));
-    play("alias through T8 and the byte enables", "0|1", "1|0", "");
-    void'(add(memory_write(REQUESTER_A, 10'h213, 64'h0000_0000_0000_5000, 10'd1, 1'b0, 1'b0, 8'h0F)));
-    void'(add(memory_write(REQUESTER_A, 10'h013, 64'h0000_0000_0000_5000, 10'd1, 1'b0, 1'b0, 8'h0E)));
-    play("alias through T9 and the byte enables", "0|1", "1|0", "");
+    void'(add(memory_write(REQUESTER_A, 10'h012, 64'h0000_0000_0000_3000 ^ 64'h1BAC, 10'd1)));
+    play("alias through tag bit 0 and the address", "0|1", "1|0", "");
+    void'(add(memory_write(REQUESTER_A, 10'h113, 64'h0000_0000_0000_4000, 10'd1)));
+    void'(add(memory_write(REQUESTER_A, 10'h013, 64'h0000_0000_0000_4000 ^ 64'h2F74, 10'd1)));
+    play("alias through T8 and the address", "0|1", "1|0", "");
+    void'(add(memory_write(REQUESTER_A, 10'h213, 64'h0000_0000_0000_5000, 10'd1)));
+    void'(add(memory_write(REQUESTER_A, 10'h013, 64'h0000_0000_0000_5000 ^ 64'h03FC, 10'd1)));
+    play("alias through T9 and the address", "0|1", "1|0", "");
     void'(add(memory_write(REQUESTER_A, 10'h001, 64'h0000_0000_0000_5040, 10'd16, 1'b0, 1'b0, 8'hFF)));
     void'(add(memory_write(REQUESTER_A, 10'h002, 64'h0000_0000_0000_5080, 10'd16, 1'b0, 1'b0, 8'hFF)));
     play("64 B writes with tags counting with the address", "0|1", "1|0", "1>0/0");
     void'(add(memory_write(REQUESTER_A, 10'h014, 64'h0000_0000_1000_6000, 10'd1)));
-    void'(add(memory_write(REQUESTER_A, 10'h014, 64'h0000_0000_0000_6000 ^ 64'h0001_0000, 10'd1)));
+    void'(add(memory_write(REQUESTER_A, 10'h014, 64'h0000_0000_1000_6000 ^ 64'h5D14_0000, 10'd1)));
     play("alias through the upper address words", "0|1", "1|0", "");
     void'(add(memory_write(REQUESTER_A, 10'h015, 64'h0000_0001_0000_7000, 10'd1)));
     void'(add(memory_write(REQUESTER_A, 10'h015, 64'h0000_0002_0000_7000, 10'd1)));
@@ -2313,7 +2404,7 @@ module orc_tb;
     header_t h;
     header_info_t info;
     case (class_code)
-      POSTED: h = memory_write(16'hFFFF, 10'h000, 64'h0000_0000_0003_C100, 10'd1, 1'b1, 1'b0, 8'hFF);
+      POSTED: h = memory_write(16'hFFFF, 10'h000, 64'h0000_0000_0003_DB10, 10'd1, 1'b1, 1'b0, 8'hFF);
       NON_POSTED: h = memory_read(16'hFFFF, 10'h3FF, 64'h0000_0000_0009_01C0);
       default: h = completion(COMPLETER, 16'hFFFF, 10'h3FF, 13'h1C0);
     endcase
@@ -2418,6 +2509,164 @@ module orc_tb;
     check_quiet_state();
   endtask
 
+  // J is outstanding in the window when H, which never entered, leaves on egress lane h_lane in cycle 40. A read R
+  // enters on the other lane offset cycles later, so only an R stamped before H makes H a header to check and hold.
+  task automatic unmatched_beside_stamp(input bit h_lane, input int offset);
+    localparam bit [15:0] OLDER = 16'h0418;
+    localparam bit [15:0] STRAY = 16'h0420;
+    localparam bit [15:0] READER = 16'h0430;
+    longint baseline[COUNTERS];
+    longint later[COUNTERS];
+    header_t older;
+    header_t stray;
+    header_t request;
+    string label;
+    longint start;
+    int mark;
+    int base;
+    int violations;
+    int reports;
+    bit checked;
+    violation_t v;
+
+    label = $sformatf("header without a match on lane %0d, read entering %0d cycles after it", h_lane, offset);
+    checked = offset < 0;
+    older = memory_write(OLDER, 10'd1, 64'h0000_0000_0060_0000, 10'd16, 1'b0, 1'b0, 8'hFF);
+    stray = memory_write(STRAY, 10'd2, 64'h0000_0000_0061_0000, 10'd16, 1'b0, 1'b0, 8'hFF);
+    request = memory_read(READER, 10'd3, 64'h0000_0000_0062_0000);
+    read_counters(baseline);
+    mark = log_records.size();
+    base = next_id;
+    next_id += 3;
+    start = cycle + 2;
+    put(1'b0, start, 1'b0, older, 16'h0, base);
+    put(1'b1, start + 40, h_lane, stray, 16'h0, base + 1);
+    put(1'b0, start + 40 + offset, !h_lane, request, 16'h0, base + 2);
+    put(1'b1, start + 70, 1'b0, request, 16'h0, base + 2);
+    put(1'b1, start + 80, 1'b0, older, 16'h0, base);
+    wait_until(start + 100);
+    drain();
+    read_counters(later);
+
+    // R passes J in every case, and H is checked only beside an older R
+    expect_growth(label, "CHECKED", baseline[CHECKED], later[CHECKED], checked ? 3 : 2);
+    expect_growth(label, "VIOLATIONS", baseline[VIOLATIONS], later[VIOLATIONS], checked ? 2 : 1);
+    expect_growth(label, "UNMATCHED", baseline[UNMATCHED], later[UNMATCHED], 1);
+    expect_growth(label, "UNCHECKED", baseline[UNCHECKED], later[UNCHECKED], 0);
+    pick_records(mark, STRAY);
+    violations = 0;
+    reports = 0;
+    foreach (picked[i]) begin
+      v = unpack_violation(picked[i]);
+      if (unmatched_report(picked[i], h_lane))
+        reports++;
+      else if (checked && v.kind == 4'd0 && v.unconfirmed && v.count == 0 && v.h_lane == h_lane &&
+               v.j_requester == OLDER && v.j_lane == 1'b0 && v.h_time - v.j_time == 32'd40)
+        violations++;
+      else
+        fail($sformatf("%s: unexpected record for H: %s", label, describe_violation(picked[i])));
+    end
+    if (reports != 1 || violations != (checked ? 1 : 0))
+      fail($sformatf("%s: H gave %0d unmatched reports and %0d unconfirmed violations, expected 1 and %0d", label,
+                     reports, violations, checked ? 1 : 0));
+    pick_records(mark, READER);
+    v = unpack_violation(picked.size() == 1 ? picked[0] : 128'h0);
+    if (picked.size() != 1 || v.kind != 4'd1 || v.unconfirmed || v.j_requester != OLDER ||
+        v.h_time - v.j_time != 32'd70)
+      fail($sformatf("%s: R gave %0d records, expected one kind-1 violation against J", label, picked.size()));
+    scenarios_played++;
+  endtask
+
+  // Writes Wi enter one per cycle and leave in order 10 cycles later, 14 from W30 on, which leaves egress lane 0
+  // free in cycles 40 to 43. There eight writes that never entered fill the table, and X, a write with RO, enters
+  // in cycle x_ingress on lane 1 and leaves in cycle x_egress on lane 0.
+  task automatic forwarded_beside_full_table(input string label, input int x_ingress, input int x_egress);
+    localparam bit [15:0] WRITER = 16'h0408;
+    localparam bit [15:0] DEVICE = 16'h0438;
+    localparam bit [15:0] FORWARDED = 16'h0440;
+    longint baseline[COUNTERS];
+    longint later[COUNTERS];
+    header_t forwarded;
+    longint start;
+    int mark;
+    int base;
+    int merged;
+    int reports;
+    bit [31:0] named;
+    violation_t v;
+
+    read_counters(baseline);
+    mark = log_records.size();
+    base = next_id;
+    next_id += 129;
+    start = cycle + 2;
+    for (int i = 0; i < 120; i++) begin
+      header_t w;
+      longint leaves;
+      w = memory_write(WRITER, 10'(i), 64'h0000_0000_0090_0000 + 64'(64 * i), 10'd16, 1'b0, 1'b0, 8'hFF);
+      leaves = i < 30 ? i + 10 : i + 14;
+      put(1'b0, start + i, 1'b0, w, 16'h0, base + i);
+      put(1'b1, start + leaves, leaves == x_egress, w, 16'h0, base + i);
+    end
+    for (int i = 0; i < 8; i++)
+      put(1'b1, start + 40 + i / 2, 1'(i % 2),
+          memory_write(DEVICE, 10'(i), 64'h0000_0000_0098_0000 + 64'(64 * i), 10'd16, 1'b0, 1'b0, 8'hFF), 16'h0,
+          base + 120 + i);
+    forwarded = memory_write(FORWARDED, 10'd0, 64'h0000_0000_0099_0000, 10'd16, 1'b1, 1'b0, 8'hFF);
+    put(1'b0, start + x_ingress, 1'b1, forwarded, 16'h0, base + 128);
+    put(1'b1, start + x_egress, 1'b0, forwarded, 16'h0, base + 128);
+    wait_until(start + 140);
+    drain();
+
+    // Window and table empty once the eight entries have expired
+    check_quiet_state();
+    read_counters(later);
+
+    // X is checked and held, and only the eight headers give records
+    expect_growth(label, "UNCHECKED", baseline[UNCHECKED], later[UNCHECKED], 0);
+    expect_growth(label, "CHECKED", baseline[CHECKED], later[CHECKED], 129);
+    expect_growth(label, "VIOLATIONS", baseline[VIOLATIONS], later[VIOLATIONS], 8);
+    expect_growth(label, "UNMATCHED", baseline[UNMATCHED], later[UNMATCHED], 8);
+    for (int i = mark; i < log_records.size(); i++) begin
+      v = unpack_violation(log_records[i]);
+      if (v.kind != KIND_UNMATCHED && v.j_requester == FORWARDED)
+        fail($sformatf("%s: violation names X: %s", label, describe_violation(log_records[i])));
+    end
+    pick_records(mark, DEVICE);
+    merged = 0;
+    reports = 0;
+    named = 32'h0;
+    foreach (picked[i]) begin
+      v = unpack_violation(picked[i]);
+      if (v.kind == KIND_UNMATCHED) begin
+        if (unmatched_report(picked[i], v.h_lane))
+          reports++;
+        else
+          fail($sformatf("%s: malformed unmatched report %s", label, describe_violation(picked[i])));
+      end else if (v.kind == 4'd0 && v.unconfirmed && v.j_requester == WRITER && v.j_lane == 1'b0 &&
+                   v.h_time - v.j_time >= 32'd10 && v.h_time - v.j_time <= 32'd13 &&
+                   (merged == 0 || v.j_time == named)) begin
+        merged += 1 + v.count;
+        named = v.j_time;
+      end else begin
+        fail($sformatf("%s: unexpected record for a header without a record: %s", label,
+                       describe_violation(picked[i])));
+      end
+    end
+    if (merged != 8 || reports != 8)
+      fail($sformatf("%s: %0d unconfirmed violations against W30 and %0d unmatched reports, expected 8 and 8", label,
+                     merged, reports));
+    if (picked.size() != log_records.size() - mark)
+      fail($sformatf("%s: %0d records from the forwarded writes, expected none", label,
+                     log_records.size() - mark - picked.size()));
+
+    // X's record never enters the window, so nothing times out
+    wait_until(start + x_ingress + 460);
+    read_counters(later);
+    expect_growth(label, "TIMEOUTS", baseline[TIMEOUTS], later[TIMEOUTS], 0);
+    scenarios_played++;
+  endtask
+
   // Each case sends a write W whose egress comes 1 to 12 cycles after its ingress
   task automatic append_sweep(input string label, input bit with_held);
     header_t held;
@@ -2471,6 +2720,25 @@ module orc_tb;
   task automatic test_pending();
     string layout;
     string expected;
+    bit [31:0] value;
+
+    // A header without a match beside a record stamped near its own egress
+    for (int lane = 0; lane < 2; lane++)
+      for (int offset = -2; offset <= 2; offset++)
+        unmatched_beside_stamp(lane[0], offset);
+
+    // Headers of the device's own fill the table beside a forwarded write, from a core reset
+    start_core_reset();
+    wait_cycles(20);
+    end_core_reset();
+    read_after_reset(ADDRESS_CONTROL, value);
+    resume_model();
+    set_timeout(400);
+    forwarded_beside_full_table("write with RO leaves beside eight headers without a record", 43, 44);
+    forwarded_beside_full_table("write with RO leaves two cycles after its ingress", 43, 45);
+    forwarded_beside_full_table("write with RO leaves three cycles after its ingress", 43, 46);
+    forwarded_beside_full_table("write with RO enters and leaves a cycle later", 44, 45);
+    set_timeout(TIMEOUT_DEFAULT);
 
     // Deep passes: the header's record is still queued behind 70 older records
     deep_pass("completion with RO passes 70 writes", cpl(COMPLETER, REQUESTER_C, 1'b1), "");
