@@ -86,8 +86,9 @@ asserted and released at any time, for any length and with no relation to a cloc
 block, and the logic takes it at clock edges.
 
 * ``rst_n`` alone returns every core register and counter to its reset value, restarts ``TIME`` at 0 and empties the
-  checker. Tap headers are ignored and ``violation_valid`` goes low. The ring node keeps forwarding frames, ``RING_ID``
-  shows the core in reset, and accesses to core registers are answered with status 01.
+  checker. Tap headers are ignored and ``violation_valid`` goes low. The ring node keeps forwarding frames. Once the
+  ring side sees the core in reset, ``RING_ID`` shows it and accesses to core registers are answered with status 01. A
+  reset shorter than one ``ring_clk`` period may pass without the ring side seeing it.
 * ``ring_rst_n`` alone clears the ring node and the ring side of the crossing. ``ring_out_valid`` goes low and frames
   at ``ring_in`` are lost. The core registers, the counters and the checking of traffic are not touched.
 * An access in flight on the ring at either reset is done once or not at all, and its response may be lost. Ring

@@ -628,17 +628,20 @@ edges, so ``violation_valid`` and ``ring_out_valid`` go low at the first edge of
 While the core is in reset, tap headers are ignored, ``violation_valid`` is low and ``TIME`` is held at 0. A core reset
 returns every core register and counter to its reset value and empties the checker. Headers at the port in the first
 two or three ``clk`` cycles after ``rst_n`` rises are therefore ignored, and the first header taken is stamped 0. The
-ring side sees the core reset through a synchronizer of its own. From the fall of ``rst_n`` until two or three
-``ring_clk`` edges after it rises, ``RING_ID`` bit 0 is set and every other address is answered with status 01. A
-master that gets status 01 after a reset tries again.
+ring side sees the core reset through a synchronizer on ``ring_clk``. From two or three ``ring_clk`` edges after the
+fall of ``rst_n`` until two or three edges after the core leaves reset, ``RING_ID`` bit 0 is set and every other
+address is answered with status 01. A core reset shorter than a ``ring_clk`` period may not be seen there at all. An
+access in flight when a core reset begins is answered with status 01 and its request's data, unless it was already
+done, in which case it keeps its own status and data. A master that gets status 01 after a reset tries again.
 
 While the ring is in reset, ``ring_out_valid`` is low and frames at ``ring_in`` are lost, also in the first two or three
 ``ring_clk`` cycles after ``ring_rst_n`` rises. A ring reset leaves the core registers as they are.
 
-A reset of either domain clears both halves of the crossing between the ring and the core. After such a reset, both
-halves stay cleared until each has seen, through its synchronizers, that the other has been cleared. An access in flight
-at a reset is therefore done once or not at all, and never repeated. Its response may be lost, and the master must not
-reissue a write without reading back.
+A ring reset clears the ring side of the crossing, and the core side finishes any access it has started and then waits
+until it sees the ring side out of reset with its request low. A core reset clears the core side and answers an access
+it had been passed with status 01. Neither side takes a new access until it has seen, through its synchronizers, that
+the other is ready. An access in flight at a reset is therefore done once or not at all, and never repeated. Its
+response may be lost, and the master must not reissue a write without reading back.
 
 At power-up and after test mode every flop holds arbitrary data. Both resets must then be asserted, with ``ring_rst_n``
 asserted before ``rst_n`` is released. A core reset alone can let the ring node pass a leftover request into the core as

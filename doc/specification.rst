@@ -84,9 +84,10 @@ Units
      - ``clk``
      - Five root gates, ring clock mux, shift phase generator, ``scan_phase``.
    * - Reset synchronizers
-     - ``u_core_reset_sync``, ``u_ring_reset_sync``, two more in the bridge
+     - ``u_core_reset_sync``, ``u_ring_reset_sync``
      - ``clk_aon``, ``ring_clock``
-     - Asynchronous assertion, release after two edges.
+     - Asynchronous assertion, release after two edges. The bridge takes each into the other domain through an
+       ``orc_sync``.
 
 Every macro, clock gate, clock mux and synchronizer sits behind one of the wrappers ``orc_regfile_128x64``,
 ``orc_sram_256x64``, ``orc_clock_gate``, ``orc_clock_mux``, ``orc_sync`` and ``orc_reset_sync``. Every unit drives a
@@ -637,17 +638,26 @@ during reset. The rules are:
 * No port accepts a transfer while the logic behind it is in reset. Tap headers are ignored and ``violation_valid`` is
   low during a core reset, and ``ring_out_valid`` is low during a ring reset.
 * A core reset returns every core register and counter to its reset value, restarts ``TIME`` at 0 and empties the
-  checker. While it lasts, the ring node answers accesses to core registers with status 01.
+  checker. While the ring side sees it, the ring node answers accesses to core registers with status 01.
 * A ring reset leaves the core registers as they are.
-* Each domain's reset is also captured in the other domain by an ``orc_reset_sync`` inside the bridge. The capture is
-  asynchronous, so a pulse of any length clears the other half at once and holds it for two of that half's clock edges.
-* Either reset clears both halves of the bridge. After it, each half stays cleared until it has seen, through its
-  synchronizer, a ready level from the other half. A half raises its ready level only when it is out of reset with its
-  request or acknowledge low. An access in flight at a reset is then done once or not at all, and never repeated.
+* Each domain's synchronized reset reaches the other half of the bridge only through an ``orc_sync`` on that half's
+  clock, assertion included, and no flop of one domain is cleared by the other domain's reset. The other half sees the
+  reset from two or three of its clock edges after assertion until two or three after release. A core reset shorter
+  than a ``ring_clk`` period can pass unseen by the ring half.
+* A ring reset clears the ring half. The core half raises its acknowledge while it sees the ring in reset, and lowers
+  it only when it sees the ring out of reset, the request low and no access in flight. The ring half skips the first
+  edge after its reset, so that the first acknowledge sample it uses was taken after the core half raised it, and then
+  stays cleared until it sees the acknowledge low.
+* A core reset clears the core half. It raises the acknowledge only while the core half sees a request or has an
+  access in flight, and never lowers it. Such an acknowledge is answered with status 01 and the request's data,
+  because ``served``, which takes ``csr_done`` when the acknowledge rises, is then 0. An acknowledge given before the
+  reset keeps the access's own status and read data.
+* An access in flight at either reset is therefore done once or not at all, and never repeated.
 
-Without the last two rules a core reset of a few nanoseconds could clear and restart the core half while the ring half,
-reset only at its next ``ring_clk`` edge, still held its old request. The restarted core half would then perform the
-access a second time.
+Without the last three rules a core reset of a few nanoseconds, which the ring half may not see, could clear and
+restart the core half while the ring half still held its old request. The restarted core half would then perform the
+access a second time, or the ring half would take the reset's acknowledge as the answer to an access that was never
+made.
 
 Test
 ----

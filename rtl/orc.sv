@@ -441,7 +441,6 @@ module orc
   orc_ring_bridge u_ring_bridge (
     .ring_clock     (ring_clock),
     .ring_reset     (ring_reset),
-    .rst_n          (rst_n),
     .request        (bridge_request),
     .write          (bridge_write),
     .address        (bridge_address),
@@ -452,7 +451,6 @@ module orc
     .core_in_reset  (core_in_reset),
     .clk            (clk_aon),
     .reset          (reset),
-    .ring_rst_n     (ring_rst_n),
     .csr_request    (csr_request),
     .csr_write      (csr_write),
     .csr_address    (csr_address),

@@ -3,7 +3,6 @@ module orc_ring_bridge (
   // RING SIDE
   input  logic        ring_clock,
   input  logic        ring_reset,
-  input  logic        rst_n,              // core reset port, taken asynchronously
   input  logic        request,
   input  logic        write,
   input  logic [15:0] address,
@@ -16,7 +15,6 @@ module orc_ring_bridge (
   // CORE SIDE
   input  logic        clk,
   input  logic        reset,
-  input  logic        ring_rst_n,         // ring reset port, taken asynchronously
   output logic        csr_request,
   output logic        csr_write,
   output logic [15:0] csr_address,
@@ -31,31 +29,31 @@ module orc_ring_bridge (
 
   logic ring_request;                     // four-phase request, ring domain
   logic ring_clearing;                    // ring half waits for the acknowledge to fall
+  logic ring_settling;                    // first edge after the ring reset
   logic acknowledge_sync;
-  logic core_reset_n_ring;
 
   logic core_acknowledge;                 // four-phase acknowledge, core domain
+  logic served;                           // the acknowledge answers an access done in the core
   logic pending;                          // register access in the core
   logic request_sync;
-  logic ring_reset_n_core;
   logic ring_in_reset;
   logic start;
 
   // RESETS SEEN ACROSS
-  orc_reset_sync u_core_reset_to_ring (
-    .clk        (ring_clock),
-    .reset_n_in (rst_n),
-    .reset_n_out(core_reset_n_ring)
+  // Each half takes the other domain's synchronized reset through a synchronizer, assertion
+  // included. A core reset shorter than a ring_clk period can pass unseen by the ring half,
+  // which then learns of it from the acknowledge alone.
+  orc_sync u_core_reset_to_ring (
+    .clk     (ring_clock),
+    .data_in (reset),
+    .data_out(core_in_reset)
   );
 
-  orc_reset_sync u_ring_reset_to_core (
-    .clk        (clk),
-    .reset_n_in (ring_rst_n),
-    .reset_n_out(ring_reset_n_core)
+  orc_sync u_ring_reset_to_core (
+    .clk     (clk),
+    .data_in (ring_reset),
+    .data_out(ring_in_reset)
   );
-
-  assign core_in_reset = !core_reset_n_ring;
-  assign ring_in_reset = !ring_reset_n_core;
 
   // HANDSHAKE SYNCHRONIZERS
   orc_sync u_request_sync (
@@ -71,9 +69,15 @@ module orc_ring_bridge (
   );
 
   // RING HALF
-  // Either reset leaves the ring half clearing, with the request low, until it sees the acknowledge low.
+  // After a ring reset the half stays clearing until it sees the acknowledge low. It skips the
+  // first edge after the reset, because the acknowledge synchronizer may still hold a sample
+  // taken before the core half saw the reset.
   always_ff @(posedge ring_clock) begin
-    if (ring_reset || core_in_reset) begin
+    ring_settling <= ring_reset;
+  end
+
+  always_ff @(posedge ring_clock) begin
+    if (ring_reset || ring_settling) begin
       ring_request <= 1'b0;
       ring_clearing <= 1'b1;
     end else if (ring_clearing) begin
@@ -86,19 +90,21 @@ module orc_ring_bridge (
     end
   end
 
-  // The core holds csr_status and csr_read_data from its acknowledge until the next request.
-  assign done = request && (core_in_reset || ring_request && acknowledge_sync);
-  assign status = core_in_reset ? STATUS_CORE_RESET : csr_status;
-  assign read_data = csr_read_data;
+  // The core holds served, csr_status and csr_read_data from its acknowledge until the next
+  // request. An acknowledge given by a core reset carries status 01 and the request's data.
+  assign done = request && ring_request && acknowledge_sync;
+  assign status = served ? csr_status : STATUS_CORE_RESET;
+  assign read_data = served ? csr_read_data : write_data;
 
   // CORE HALF
-  // Reset leaves the acknowledge high, the last phase of a handshake, so that a request still
-  // high from before the reset is never taken as a new one.
+  // A reset raises the acknowledge only while a request is seen or an access is under way, so
+  // that a request still high from before the reset is never taken as a new one, and an idle
+  // ring half never sees an acknowledge that it did not ask for.
   assign start = request_sync && !core_acknowledge && !pending && !ring_in_reset;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      core_acknowledge <= 1'b1;
+      core_acknowledge <= core_acknowledge || request_sync || pending;
       pending <= 1'b0;
       csr_request <= 1'b0;
     end else begin
@@ -114,6 +120,11 @@ module orc_ring_bridge (
       else if (!request_sync && !pending)
         core_acknowledge <= 1'b0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_acknowledge)
+      served <= csr_done;
   end
 
   // Access fields, held by the ring node while the request is high

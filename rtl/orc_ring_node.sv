@@ -106,7 +106,7 @@ module orc_ring_node
       bridge_write_data <= in_data;
     end else if (bridge_done) begin
       held_status <= bridge_status;
-      if (!bridge_write && !core_in_reset)
+      if (!bridge_write)
         bridge_write_data <= bridge_read_data;
     end
   end

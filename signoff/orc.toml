@@ -90,6 +90,12 @@ from = ["u_ring_bridge.ring_request", "u_ring_bridge.core_acknowledge"]
 reason = "four-phase request and acknowledge of the ring bridge, each through a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["core_reset_n", "ring_reset_n"]
+to = ["u_ring_bridge.u_core_reset_to_ring.first_stage", "u_ring_bridge.u_ring_reset_to_core.first_stage"]
+reason = "each domain's synchronized reset, taken by the other half of the ring bridge only through a two-flop synchronizer on that half's clock, assertion included"
+
+[[crossing]]
 scheme = "qualified"
 from = ["bridge_write", "bridge_address", "bridge_write_data"]
 to = ["csr_write", "csr_address", "csr_write_data"]
@@ -97,19 +103,19 @@ reason = "access fields held by the ring node while the request is high, loaded 
 
 [[crossing]]
 scheme = "qualified"
-from = ["bridge_read_data", "csr_status"]
+from = ["bridge_read_data", "csr_status", "u_ring_bridge.served"]
 to = ["bridge_write_data", "u_ring_node.held_status"]
-reason = "read data and status held by the core from its acknowledge until the next request, loaded on the ring side on the synchronized acknowledge"
+reason = "read data, status and the flag that tells an answer from a core reset, held by the core from its acknowledge until the next request, loaded on the ring side on the synchronized acknowledge"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-reason = "core reset, asserted asynchronously and released through a reset synchronizer in each domain"
+reason = "core reset pin, asserted asynchronously and released through the core domain's reset synchronizer, the only flops it reaches"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-reason = "ring reset, asserted asynchronously and released through a reset synchronizer in each domain"
+reason = "ring reset pin, asserted asynchronously and released through the ring domain's reset synchronizer, the only flops it reaches"
 
 # UNREAD INPUTS
 # Tap bits that the interface leaves unread; the list is that of the structure check on r11.
