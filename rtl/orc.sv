@@ -111,6 +111,7 @@ module orc
   logic [6:0]       window_count;
   logic             window_full;
   logic [3:0]       pending_count;
+  logic [1:0]       report_dropped_count;
   logic             checker_busy;
   logic             head_due;
 
@@ -164,6 +165,7 @@ module orc
   logic [COUNTERS-1:0][1:0] counter_increment;
   logic                     groups_ticked;
   logic [1:0]               egress_skipped_increment;
+  logic [1:0]               report_dropped_increment;
 
   // CLOCK CONTROL
   orc_clock_control u_clock_control (
@@ -326,6 +328,7 @@ module orc
     .window_count        (window_count),
     .window_full         (window_full),
     .pending_count       (pending_count),
+    .report_dropped_count(report_dropped_count),
     .busy                (checker_busy),
     .head_due            (head_due),
     .bist_select         (bist_select),
@@ -348,6 +351,7 @@ module orc
     .result_unconfirmed (result_unconfirmed),
     .result_h_record    (result_h_record),
     .result_j_record    (result_j_record),
+    .report_dropped     (report_dropped_count != 2'd0),
     .fifo_valid         (fifo_valid),
     .fifo_record        (fifo_record),
     .fifo_take          (fifo_take),
@@ -475,6 +479,7 @@ module orc
     if (reset || !groups_ticked) begin
       counter_increment <= '0;
       egress_skipped_increment <= '0;
+      report_dropped_increment <= '0;
     end else begin
       counter_increment[COUNT_INGRESS_RECORDS] <= ingress_accepted_count - overflow_count;
       counter_increment[COUNT_EGRESS_HEADERS] <= egress_accepted_count;
@@ -489,6 +494,7 @@ module orc
       counter_increment[COUNT_QUEUE_OVERFLOWS] <= overflow_count;
       counter_increment[COUNT_SKIPPED] <= ingress_skipped_count;
       egress_skipped_increment <= egress_skipped_count;
+      report_dropped_increment <= report_dropped_count;
     end
   end
 
@@ -505,6 +511,7 @@ module orc
     .csr_read_data            (csr_read_data),
     .counter_increment        (counter_increment),
     .egress_skipped_increment (egress_skipped_increment),
+    .report_dropped_increment (report_dropped_increment),
     .rule_enable              (rule_enable),
     .unmatched_enable         (unmatched_enable),
     .gating_enable            (gating_enable),

@@ -38,6 +38,7 @@ module orc_checker
   output logic [6:0] window_count,
   output logic window_full,
   output logic [3:0] pending_count,
+  output logic [1:0] report_dropped_count,
   output logic busy,
   output logic head_due,
 
@@ -121,7 +122,6 @@ module orc_checker
   logic [1:0][2:0] waiting_next_class;
   logic [1:0][2:0] waiting_class;
   logic [1:0] waiting_taken;
-  logic queued_unknown;
   logic queued_any;
   logic [31:0] queued_time;
   logic retire_busy;
@@ -132,7 +132,6 @@ module orc_checker
     .flush(flush),
     .head_valid(head_valid),
     .head_record(head_record),
-    .queue_empty(queue_empty),
     .next_candidate(next_candidate),
     .next_select(next_select),
     .position_select(position_select),
@@ -156,7 +155,8 @@ module orc_checker
     .waiting_next_class(waiting_next_class),
     .waiting_class(waiting_class),
     .waiting_taken(waiting_taken),
-    .queued_unknown(queued_unknown),
+    .write_valid(ingress_valid),
+    .write_time({ingress_record[1][TIME_MSB:TIME_LSB], ingress_record[0][TIME_MSB:TIME_LSB]}),
     .queued_any(queued_any),
     .queued_time(queued_time),
     .busy(retire_busy)
@@ -206,9 +206,9 @@ module orc_checker
   logic [1:0] table_write;
   logic [1:0][63:0] table_record;
   logic [1:0][8:0] table_limit;
-  logic expire_valid;
-  logic [63:0] expire_record;
-  logic expire_accept;
+  logic [1:0] expire_valid;
+  logic [1:0][63:0] expire_record;
+  logic [1:0] expire_taken;
   logic match_busy;
 
   orc_match #(
@@ -241,7 +241,6 @@ module orc_checker
     .waiting_next_class(waiting_next_class),
     .waiting_class(waiting_class),
     .waiting_taken(waiting_taken),
-    .queued_unknown(queued_unknown),
     .queued_any(queued_any),
     .queued_time(queued_time),
     .table_room(table_room),
@@ -250,7 +249,7 @@ module orc_checker
     .table_limit(table_limit),
     .expire_valid(expire_valid),
     .expire_record(expire_record),
-    .expire_accept(expire_accept),
+    .expire_taken(expire_taken),
     .result_valid(result_valid),
     .result_kind(result_kind),
     .result_unconfirmed(result_unconfirmed),
@@ -286,12 +285,12 @@ module orc_checker
     .entry_second_ok(entry_second_ok),
     .entry_before(entry_before),
     .entry_taken(entry_taken),
-    .queued_unknown(queued_unknown),
     .queued_any(queued_any),
     .queued_time(queued_time),
     .expire_valid(expire_valid),
     .expire_record(expire_record),
-    .expire_accept(expire_accept),
+    .expire_taken(expire_taken),
+    .dropped_count(report_dropped_count),
     .pending_count(pending_count),
     .busy(table_busy)
   );

@@ -17,6 +17,7 @@ module orc_csr
   // COUNTER INCREMENTS
   input  logic [COUNTERS-1:0][1:0]  counter_increment,
   input  logic [1:0]                egress_skipped_increment,   // added to SKIPPED with its ingress part
+  input  logic [1:0]                report_dropped_increment,   // added to VIOLATIONS_DROPPED and UNMATCHED
 
   // CONTROL
   output logic [3:0]                rule_enable,
@@ -245,6 +246,8 @@ module orc_csr
     for (int index = 0; index < COUNTERS; index++)
       increment[index] = {1'b0, counter_increment[index]};
     increment[COUNT_SKIPPED] = counter_increment[COUNT_SKIPPED] + egress_skipped_increment;
+    increment[COUNT_VIOLATIONS_DROPPED] = counter_increment[COUNT_VIOLATIONS_DROPPED] + report_dropped_increment;
+    increment[COUNT_UNMATCHED] = counter_increment[COUNT_UNMATCHED] + report_dropped_increment;
   end
 
   // A counter that passes its top value sets its overflow bit and stops, and reads as all ones.

@@ -41,7 +41,6 @@ module orc_match
   input  logic [1:0] waiting_taken,
 
   // oldest queued record
-  input  logic queued_unknown,
   input  logic queued_any,
   input  logic [31:0] queued_time,
 
@@ -50,9 +49,9 @@ module orc_match
   output logic [1:0] table_write,
   output logic [1:0][63:0] table_record,
   output logic [1:0][8:0] table_limit,
-  input  logic expire_valid,
-  input  logic [63:0] expire_record,
-  output logic expire_accept,
+  input  logic [1:0] expire_valid,
+  input  logic [1:0][63:0] expire_record,
+  output logic [1:0] expire_taken,
 
   // results
   output logic [1:0] result_valid,
@@ -343,8 +342,7 @@ module orc_match
     assign unresolved[l] = waiting_valid[l] & ~waiting_taken[l];
 
     // Time stamps wrap, so the older of two is the one with a negative difference.
-    assign older_queued[l] = queued_unknown
-                           | (queued_any & (signed'(queued_time - e4_record[l][TIME_MSB:TIME_LSB]) < 0));
+    assign older_queued[l] = queued_any & (signed'(queued_time - e4_record[l][TIME_MSB:TIME_LSB]) < 0);
     assign at_once[l] = unresolved[l] & ~older_queued[l];
     assign want_table[l] = unresolved[l] & older_queued[l];
   end
@@ -397,14 +395,19 @@ module orc_match
   end
 
   // RESULT SLOTS
-  // An expired table entry reports in a slot left free by the E4 headers.
-  logic [1:0] slot_used;
+  // Unmatched reports of expired table entries take the slots left free by the E4
+  // headers, the first report in the lower slot.
+  logic [1:0] slot_free;
   logic [1:0] expire_slot;
+  logic first_to_upper;
+  logic second_to_upper;
 
-  assign slot_used = violation | at_once;
-  assign expire_slot[1] = expire_valid & ~slot_used[1];
-  assign expire_slot[0] = expire_valid & slot_used[1] & ~slot_used[0];
-  assign expire_accept = |expire_slot;
+  assign slot_free = ~(violation | at_once);
+  assign first_to_upper = expire_valid[0] & slot_free[1] & ~slot_free[0];
+  assign second_to_upper = expire_valid[1] & slot_free[1] & slot_free[0];
+  assign expire_slot[0] = expire_valid[0] & slot_free[0];
+  assign expire_slot[1] = first_to_upper | second_to_upper;
+  assign expire_taken = expire_slot;
 
   always_ff @(posedge clk) begin
     if (clear_state) begin
@@ -431,8 +434,14 @@ module orc_match
         result_unconfirmed[l] <= 1'b1;
         result_j_record[l] <= '0;
       end
-      result_h_record[l] <= expire_slot[l] ? expire_record : e4_record[l];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    result_h_record[0] <= expire_slot[0] ? expire_record[0] : e4_record[0];
+    result_h_record[1] <= ({64{first_to_upper}} & expire_record[0])
+                        | ({64{second_to_upper}} & expire_record[1])
+                        | ({64{~expire_slot[1]}} & e4_record[1]);
   end
 
   assign busy = (|egress_valid) | (|e3_valid) | (|e4_valid) | (|result_valid);

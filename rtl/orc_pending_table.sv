@@ -28,34 +28,67 @@ module orc_pending_table
   input  logic [7:0] entry_taken,
 
   // expiry
-  input  logic queued_unknown,
   input  logic queued_any,
   input  logic [31:0] queued_time,
-  output logic expire_valid,
-  output logic [63:0] expire_record,
-  input  logic expire_accept,
+  output logic [1:0] expire_valid,          // first, second unmatched report waiting
+  output logic [1:0][63:0] expire_record,
+  input  logic [1:0] expire_taken,          // result slots that took a report, the first report first
+  output logic [1:0] dropped_count,
 
   output logic [3:0] pending_count,
   output logic busy
 );
 
   localparam int ENTRIES = 8;
-  localparam int INDEX_WIDTH = 3;
+  localparam int REPORTS = 8;
 
   logic clear_state;
   logic [ENTRIES-1:0][63:0] entry_record;
   logic [ENTRIES-1:0][8:0] entry_limit;
-  logic [INDEX_WIDTH-1:0] scan;
 
   assign clear_state = reset | flush;
 
+  // EXPIRY
+  // Every entry is tested in every cycle. An entry expires once no queued record is
+  // older than its egress time, and no record can match it after that. The two
+  // oldest expired entries leave for the report queue in each cycle while it has
+  // room.
+  logic [ENTRIES-1:0] due;
+  logic [ENTRIES-1:0] expired;
+  logic [ENTRIES-1:0] oldest_expired;
+  logic [ENTRIES-1:0] later_expired;
+  logic [ENTRIES-1:0] next_expired;
+  logic [ENTRIES-1:0] leaving;
+  logic [3:0] report_count;
+  logic move_first;
+  logic move_second;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_due
+    assign due[e] = entry_valid[e]
+                  & ~(queued_any & (signed'(queued_time - entry_record[e][TIME_MSB:TIME_LSB]) < 0));
+    assign oldest_expired[e] = expired[e] & ~(|(expired & entry_before[e]));
+    assign next_expired[e] = later_expired[e] & ~(|(later_expired & entry_before[e]));
+  end
+
+  assign later_expired = expired & ~oldest_expired;
+  assign move_first = (|expired) & (report_count < 4'(REPORTS));
+  assign move_second = (|later_expired) & (report_count < 4'(REPORTS - 1));
+  assign leaving = (oldest_expired & {ENTRIES{move_first}}) | (next_expired & {ENTRIES{move_second}});
+
   // ALLOCATION
+  // Entries leaving this cycle are offered first, then free entries. An expired
+  // entry that stays, because the report queue is full, is offered last and loses
+  // its report when it is taken, so a header is never refused while an entry has
+  // expired.
   logic [ENTRIES-1:0] free;
   logic [ENTRIES-1:0] first_free;
   logic [ENTRIES-1:0] second_free;
   logic [ENTRIES-1:0] first_prefix;
   logic [ENTRIES-1:0] second_prefix;
+  logic [1:0][ENTRIES-1:0] candidate;
   logic [1:0][ENTRIES-1:0] allocate;
+  logic [ENTRIES-1:0] stay;
+  logic [1:0] lost;
 
   assign free = ~entry_valid;
 
@@ -75,9 +108,19 @@ module orc_pending_table
     .prefix(second_prefix)
   );
 
-  assign room = {second_prefix[ENTRIES-1], first_prefix[ENTRIES-1]};
-  assign allocate[0] = first_free & {ENTRIES{write[0]}};
-  assign allocate[1] = (write[0] ? second_free : first_free) & {ENTRIES{write[1]}};
+  assign candidate[0] = (move_first | ~first_prefix[ENTRIES-1]) ? oldest_expired : first_free;
+  assign candidate[1] = move_second ? next_expired
+                      : move_first ? (first_prefix[ENTRIES-1] ? first_free : next_expired)
+                      : second_prefix[ENTRIES-1] ? second_free
+                      : first_prefix[ENTRIES-1] ? oldest_expired : next_expired;
+
+  assign room[0] = (|expired) | first_prefix[ENTRIES-1];
+  assign room[1] = (|later_expired) | ((|expired) & first_prefix[ENTRIES-1]) | second_prefix[ENTRIES-1];
+  assign allocate[0] = candidate[0] & {ENTRIES{write[0]}};
+  assign allocate[1] = (write[0] ? candidate[1] : candidate[0]) & {ENTRIES{write[1]}};
+  assign stay = entry_valid & ~leaving & ~allocate[0] & ~allocate[1];
+  assign lost[0] = |(allocate[0] & expired & ~leaving);
+  assign lost[1] = |(allocate[1] & expired & ~leaving);
 
   // ENTRY WRITE
   // Both E4 headers are staged every cycle. An entry allocated at the last edge
@@ -137,11 +180,12 @@ module orc_pending_table
 
     // The class is written at allocation, with the staging bits, so that the claims
     // in the retire unit start from its flops and not from a staging select. It
-    // costs one AND-OR after the late write decision.
+    // costs one AND-OR after the late write decision. A candidate that stays is an
+    // expired entry, which claims nothing, so its class may be cleared.
     always_ff @(posedge clk) begin
       entry_class[e] <= ({3{allocate[0][e]}} & write_class[0])
                       | ({3{allocate[1][e]}} & write_class[1])
-                      | ({3{entry_valid[e]}} & entry_class[e]);
+                      | ({3{entry_valid[e] & ~candidate[0][e] & ~candidate[1][e]}} & entry_class[e]);
     end
   end
 
@@ -209,42 +253,78 @@ module orc_pending_table
                                                    : own_popped[0] ? header_order[1] : header_order[0];
   end
 
-  // EXPIRY SCAN
-  // One entry is tested per cycle. It expires once no queued record is older than
-  // its egress time, and waits for a free result slot to be reported.
-  logic [ENTRIES-1:0] expired;
-
-  assign expire_record = entry_record[scan];
-  assign expire_valid = entry_valid[scan] & ~queued_unknown
-                      & ~(queued_any & (signed'(queued_time - expire_record[TIME_MSB:TIME_LSB]) < 0));
-  assign expired = {{(ENTRIES-1){1'b0}}, expire_accept} << scan;
-
+  // VALID AND EXPIRED BITS
   always_ff @(posedge clk) begin
     if (clear_state) begin
       entry_valid <= '0;
-      scan <= '0;
+      expired <= '0;
+      dropped_count <= '0;
     end else begin
-      entry_valid <= (entry_valid & ~entry_taken & ~expired) | allocate[0] | allocate[1];
-      if (!(expire_valid && !expire_accept)) begin
-        scan <= scan + 1'b1;
+      entry_valid <= (entry_valid & ~entry_taken & ~leaving) | allocate[0] | allocate[1];
+      expired <= due & stay;
+      dropped_count <= {lost[0] & lost[1], lost[0] ^ lost[1]};
+    end
+  end
+
+  // REPORT QUEUE
+  // Unmatched reports of expired entries wait here for free result slots. Up to two
+  // enter and two leave in each cycle.
+  logic [REPORTS-1:0][63:0] report_record;
+  logic [2:0] report_head;
+  logic [2:0] report_tail;
+  logic [63:0] first_record;
+  logic [63:0] second_record;
+  logic [1:0] taken_count;
+
+  assign report_tail = report_head + report_count[2:0];
+
+  always_comb begin
+    first_record = '0;
+    second_record = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      first_record = first_record | ({64{oldest_expired[e]}} & stored_record[e]);
+      second_record = second_record | ({64{next_expired[e]}} & stored_record[e]);
+    end
+  end
+
+  for (genvar r = 0; r < REPORTS; r++) begin : g_report
+    always_ff @(posedge clk) begin
+      if (move_first && report_tail == 3'(r)) begin
+        report_record[r] <= first_record;
+      end else if (move_second && report_tail + 3'd1 == 3'(r)) begin
+        report_record[r] <= second_record;
       end
     end
   end
 
+  assign expire_valid = {report_count > 4'd1, report_count != 4'd0};
+  assign expire_record[0] = report_record[report_head];
+  assign expire_record[1] = report_record[report_head + 3'd1];
+  assign taken_count = {1'b0, expire_taken[0]} + {1'b0, expire_taken[1]};
+
+  always_ff @(posedge clk) begin
+    if (clear_state) begin
+      report_head <= '0;
+      report_count <= '0;
+    end else begin
+      report_head <= report_head + {1'b0, taken_count};
+      report_count <= report_count + {3'b0, move_first} + {3'b0, move_second} - {2'b0, taken_count};
+    end
+  end
+
   // AGE ORDER
-  // A new entry is younger than every entry held, and lane 1 is younger than lane
-  // 0 of the same cycle. The first write of a cycle lands in the first free entry
-  // and a second one in the next, so both free entries take their row whether
-  // written or not. A row keeps only the bits of valid entries, so an entry
-  // allocated later starts out younger in every row.
+  // A new entry is younger than every entry that stays, and lane 1 is younger than
+  // lane 0 of the same cycle. Both candidates take their row unless they stay, and
+  // a row keeps only the bits of entries that stay, so an entry allocated later
+  // starts out younger in every row.
   for (genvar e = 0; e < ENTRIES; e++) begin : g_age
     always_ff @(posedge clk) begin
-      if (first_free[e]) begin
-        entry_before[e] <= entry_valid;
-      end else if (second_free[e]) begin
-        entry_before[e] <= entry_valid | first_free;
+      if (candidate[0][e] && !stay[e]) begin
+        entry_before[e] <= stay;
+      end else if (candidate[1][e] && !stay[e]) begin
+        entry_before[e] <= stay | candidate[0];
       end else begin
-        entry_before[e] <= entry_before[e] & entry_valid;
+        entry_before[e] <= entry_before[e] & stay;
       end
     end
   end
@@ -257,6 +337,6 @@ module orc_pending_table
     end
   end
 
-  assign busy = |entry_valid;
+  assign busy = (|entry_valid) | (report_count != 4'd0);
 
 endmodule

@@ -9,7 +9,6 @@ module orc_retire
   // class queue heads, posted, non-posted, completion
   input  logic [2:0][1:0] head_valid,
   input  logic [2:0][1:0][63:0] head_record,
-  input  logic [2:0] queue_empty,
   input  logic [2:0][5:0][63:0] next_candidate,
   input  logic [2:0][1:0][5:0] next_select,
   input  logic [2:0][3:0][5:0] position_select,
@@ -38,8 +37,11 @@ module orc_retire
   input  logic [1:0][KEY_WIDTH-1:0] waiting_next_key,
   input  logic [1:0][2:0] waiting_next_class,
 
+  // records written into the class queues this cycle, with their common stamp
+  input  logic [1:0] write_valid,
+  input  logic [1:0][31:0] write_time,
+
   // oldest queued record
-  output logic queued_unknown,
   output logic queued_any,
   output logic [31:0] queued_time,
 
@@ -289,8 +291,14 @@ module orc_retire
   end
 
   // OLDEST QUEUED RECORD
-  // Claimed heads count too, because the time is registered and used a cycle later.
+  // A record is loaded at its queue head three cycles after the cycle of its write,
+  // or waits behind an older loaded head. Only the records written in the last two
+  // cycles can therefore be queued with no head loaded, and their stamp stands in
+  // while no head is loaded. Claimed heads count too, because the time is
+  // registered and used a cycle later.
   logic [31:0] oldest_time;
+  logic [1:0] written;                      // a record was written one, two cycles ago
+  logic [1:0][31:0] written_time;
 
   assign oldest_time = ({32{oldest[0]}} & head_record[0][0][TIME_MSB:TIME_LSB])
                      | ({32{oldest[1]}} & head_record[1][0][TIME_MSB:TIME_LSB])
@@ -298,16 +306,18 @@ module orc_retire
 
   always_ff @(posedge clk) begin
     if (reset | flush) begin
-      queued_unknown <= 1'b0;
+      written <= '0;
       queued_any <= 1'b0;
     end else begin
-      queued_unknown <= ~(|oldest) & ~(&queue_empty);
-      queued_any <= |oldest;
+      written <= {written[0], |write_valid};
+      queued_any <= (|oldest) | (|written);
     end
   end
 
   always_ff @(posedge clk) begin
-    queued_time <= oldest_time;
+    written_time <= {written_time[0], write_valid[0] ? write_time[0] : write_time[1]};
+    queued_time <= (|oldest) ? oldest_time
+                 : written[1] ? written_time[1] : written_time[0];
   end
 
   assign busy = |append_valid;

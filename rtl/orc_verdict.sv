@@ -10,6 +10,7 @@ module orc_verdict
   input  logic [1:0]            result_unconfirmed,
   input  logic [1:0][63:0]      result_h_record,
   input  logic [1:0][63:0]      result_j_record,
+  input  logic                  report_dropped,        // an unmatched report was dropped in the pending-match table
   output logic                  fifo_valid,
   output logic [127:0]          fifo_record,
   input  logic                  fifo_take,
@@ -168,7 +169,7 @@ module orc_verdict
       head <= fifo_take ? {head[ENTRIES-2:0], head[ENTRIES-1]} : head;
       tail <= tail + {2'd0, insert[0]} + {2'd0, insert[1]};
       occupancy <= occupancy_after_take + {3'd0, insert[0]} + {3'd0, insert[1]};
-      lost_pending <= (lost_pending && !insert[0] && !insert[1]) || drop[0] || drop[1];
+      lost_pending <= (lost_pending && !insert[0] && !insert[1]) || drop[0] || drop[1] || report_dropped;
     end
   end
 
