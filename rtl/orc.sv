@@ -162,10 +162,8 @@ module orc
   logic        csr_busy;
 
   // COUNTERS
-  logic [COUNTERS-1:0][1:0] counter_increment;
+  logic [COUNTERS-1:0][2:0] counter_increment;
   logic                     groups_ticked;
-  logic [1:0]               egress_skipped_increment;
-  logic [1:0]               report_dropped_increment;
 
   // CLOCK CONTROL
   orc_clock_control u_clock_control (
@@ -467,8 +465,9 @@ module orc
 
   // COUNTER INCREMENTS
   // Registered here, because the counts come from every band of the block and the register
-  // file adds them into 32-bit counters. Ingress records that a full queue drops are
-  // counted as overflows, not as records written.
+  // file adds them into 32-bit counters. Counts with two sources are summed here too, to
+  // keep the adds out of the counters' carry path. Ingress records that a full queue
+  // drops are counted as overflows, not as records written.
   // A gated unit's count outputs hold their last value while its clock is stopped, so they
   // are taken only after an edge on which the group clocks ran.
   always_ff @(posedge clk_aon) begin
@@ -478,23 +477,19 @@ module orc
   always_ff @(posedge clk_aon) begin
     if (reset || !groups_ticked) begin
       counter_increment <= '0;
-      egress_skipped_increment <= '0;
-      report_dropped_increment <= '0;
     end else begin
-      counter_increment[COUNT_INGRESS_RECORDS] <= ingress_accepted_count - overflow_count;
-      counter_increment[COUNT_EGRESS_HEADERS] <= egress_accepted_count;
-      counter_increment[COUNT_CHECKED] <= checked_count;
-      counter_increment[COUNT_VIOLATIONS] <= violation_count;
-      counter_increment[COUNT_VIOLATIONS_DROPPED] <= dropped_count;
-      counter_increment[COUNT_UNCHECKED] <= unchecked_count;
-      counter_increment[COUNT_UNMATCHED] <= unmatched_count;
-      counter_increment[COUNT_BAD_INGRESS] <= ingress_bad_count;
-      counter_increment[COUNT_BAD_EGRESS] <= egress_bad_count;
-      counter_increment[COUNT_TIMEOUTS] <= timeout_count;
-      counter_increment[COUNT_QUEUE_OVERFLOWS] <= overflow_count;
-      counter_increment[COUNT_SKIPPED] <= ingress_skipped_count;
-      egress_skipped_increment <= egress_skipped_count;
-      report_dropped_increment <= report_dropped_count;
+      counter_increment[COUNT_INGRESS_RECORDS] <= {1'b0, ingress_accepted_count - overflow_count};
+      counter_increment[COUNT_EGRESS_HEADERS] <= {1'b0, egress_accepted_count};
+      counter_increment[COUNT_CHECKED] <= {1'b0, checked_count};
+      counter_increment[COUNT_VIOLATIONS] <= {1'b0, violation_count};
+      counter_increment[COUNT_VIOLATIONS_DROPPED] <= {1'b0, dropped_count} + {1'b0, report_dropped_count};
+      counter_increment[COUNT_UNCHECKED] <= {1'b0, unchecked_count};
+      counter_increment[COUNT_UNMATCHED] <= {1'b0, unmatched_count} + {1'b0, report_dropped_count};
+      counter_increment[COUNT_BAD_INGRESS] <= {1'b0, ingress_bad_count};
+      counter_increment[COUNT_BAD_EGRESS] <= {1'b0, egress_bad_count};
+      counter_increment[COUNT_TIMEOUTS] <= {1'b0, timeout_count};
+      counter_increment[COUNT_QUEUE_OVERFLOWS] <= {1'b0, overflow_count};
+      counter_increment[COUNT_SKIPPED] <= {1'b0, ingress_skipped_count} + {1'b0, egress_skipped_count};
     end
   end
 
@@ -510,8 +505,6 @@ module orc
     .csr_status               (csr_status),
     .csr_read_data            (csr_read_data),
     .counter_increment        (counter_increment),
-    .egress_skipped_increment (egress_skipped_increment),
-    .report_dropped_increment (report_dropped_increment),
     .rule_enable              (rule_enable),
     .unmatched_enable         (unmatched_enable),
     .gating_enable            (gating_enable),

@@ -35,16 +35,33 @@ module orc_classifier
   logic [1:0]            skipped_flag;
 
   // POSTED HASH
-  // Remainder of the input divided by x^12 + x^10 + x^9 + x^8 + x^6 + x^2 + 1
+  // Remainder of the input divided by x^12 + x^10 + x^9 + x^8 + x^6 + x^2 + 1. Bit b of
+  // the input adds x^b mod the divisor, so each hash bit is the XOR of the input bits
+  // whose column has it set. Written as a division loop, synthesis built a chain of
+  // 58 dependent steps instead of an XOR tree.
   localparam logic [11:0] HASH_POLYNOMIAL = 12'h745;
 
-  function automatic logic [11:0] posted_hash(input logic [57:0] data);
-    logic [11:0] remainder;
-    remainder = '0;
-    for (int b = 57; b >= 0; b--) begin
-      remainder = {remainder[10:0], data[b]} ^ (remainder[11] ? HASH_POLYNOMIAL : 12'h000);
+  function automatic logic [57:0][11:0] hash_columns();
+    logic [11:0] power;
+    power = 12'h001;
+    for (int b = 0; b < 58; b++) begin
+      hash_columns[b] = power;
+      power = {power[10:0], 1'b0} ^ (power[11] ? HASH_POLYNOMIAL : 12'h000);
     end
-    return remainder;
+  endfunction
+
+  localparam logic [57:0][11:0] HASH_COLUMN = hash_columns();
+
+  function automatic logic [11:0] posted_hash(input logic [57:0] data);
+    logic [11:0] hash;
+    for (int k = 0; k < 12; k++) begin
+      logic [57:0] mask;
+      for (int b = 0; b < 58; b++) begin
+        mask[b] = HASH_COLUMN[b][k];
+      end
+      hash[k] = ^(data & mask);
+    end
+    return hash;
   endfunction
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane

@@ -15,9 +15,7 @@ module orc_csr
   output logic [31:0]               csr_read_data,
 
   // COUNTER INCREMENTS
-  input  logic [COUNTERS-1:0][1:0]  counter_increment,
-  input  logic [1:0]                egress_skipped_increment,   // added to SKIPPED with its ingress part
-  input  logic [1:0]                report_dropped_increment,   // added to VIOLATIONS_DROPPED and UNMATCHED
+  input  logic [COUNTERS-1:0][2:0]  counter_increment,
 
   // CONTROL
   output logic [3:0]                rule_enable,
@@ -82,7 +80,6 @@ module orc_csr
   logic [COUNTERS-1:0][31:0] counter;
   logic [COUNTERS-1:0]       overflow;
   logic [COUNTERS-1:0][31:0] counter_value;
-  logic [COUNTERS-1:0][2:0]  increment;
   logic                      counter_clear;
 
   // DECODE
@@ -242,22 +239,14 @@ module orc_csr
   // COUNTERS
   assign counter_clear = access_write && offset == 6'h1F && csr_write_data[0];
 
-  always_comb begin
-    for (int index = 0; index < COUNTERS; index++)
-      increment[index] = {1'b0, counter_increment[index]};
-    increment[COUNT_SKIPPED] = counter_increment[COUNT_SKIPPED] + egress_skipped_increment;
-    increment[COUNT_VIOLATIONS_DROPPED] = counter_increment[COUNT_VIOLATIONS_DROPPED] + report_dropped_increment;
-    increment[COUNT_UNMATCHED] = counter_increment[COUNT_UNMATCHED] + report_dropped_increment;
-  end
-
   // A counter that passes its top value sets its overflow bit and stops, and reads as all ones.
   // This keeps the saturation out of the carry path.
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
     always_ff @(posedge clk) begin
       if (reset || counter_clear)
         {overflow[index], counter[index]} <= '0;
-      else if (increment[index] != 3'd0 && !overflow[index])
-        {overflow[index], counter[index]} <= {1'b0, counter[index]} + 33'(increment[index]);
+      else if (counter_increment[index] != 3'd0 && !overflow[index])
+        {overflow[index], counter[index]} <= {1'b0, counter[index]} + 33'(counter_increment[index]);
     end
 
     assign counter_value[index] = counter[index] | {32{overflow[index]}};
