@@ -3141,6 +3141,120 @@ module orc_tb;
     log_records.delete();
   endtask
 
+  // A core reset at each point of a SKIP1 read, from before the node takes the request until after its answer. The
+  // read answers 01 with the request's data while it is not yet done, and once it is done, the register's own value.
+  task automatic core_reset_across_read();
+    bit [31:0] value;
+    bit [31:0] marker;
+    bit answered;
+    bit found_done;
+    int reset_answers;
+    int done_answers;
+    int token;
+    logic [55:0] frame;
+
+    found_done = 1'b0;
+    reset_answers = 0;
+    done_answers = 0;
+    for (int offset = 8; offset <= 64; offset += 2) begin
+      marker = 32'h5EED0000 + 32'(offset);
+      write_register(ADDRESS_SKIP1, 32'h0000A5C3);
+      @(posedge ring_clk);
+      token = ring_send(request_frame(1'b0, ADDRESS_SKIP1, marker));
+      #(real'(offset));
+      start_core_reset();
+      wait_cycles(40);
+      end_core_reset();
+      ring_wait(token, 60, frame, answered);
+      if (!answered) begin
+        fail($sformatf("read of SKIP1 with a core reset %0d ns after its request was never answered", offset));
+      end else if (frame[49:48] == STATUS_CORE_RESET && frame[31:0] == marker) begin
+        reset_answers++;
+        if (found_done)
+          fail($sformatf("read of SKIP1 with a core reset %0d ns after its request answered 01, %s",
+                         offset, "though an earlier reset found it done"));
+      end else if (frame[49:48] == STATUS_DONE && frame[31:0] == 32'h0000A5C3) begin
+        done_answers++;
+        found_done = 1'b1;
+      end else begin
+        fail($sformatf("read of SKIP1 with a core reset %0d ns after its request: status %b data %08h, %s %08h",
+                       offset, frame[49:48], frame[31:0], "expected 00 and 0000A5C3, or 01 and", marker));
+      end
+      read_after_reset(ADDRESS_SKIP1, value);
+      if (value != 32'h0)
+        fail($sformatf("SKIP1 %08h after a core reset during its read", value));
+    end
+    if (reset_answers == 0 || done_answers == 0)
+      fail($sformatf("core resets across a read: %0d answered 01 and %0d done, both expected", reset_answers,
+                     done_answers));
+    note($sformatf("core resets across a read: %0d answered 01, %0d done", reset_answers, done_answers));
+  endtask
+
+  // With ready low and a new record in every cycle the log writes in every cycle, so a LOG_DATA0 read waits until the
+  // records stop. A ring reset comes and goes during that read: a 0.5 ns pulse that ends just before a ring_clk edge
+  // (mode 1) or one over three ring_clk edges (mode 2). Mode 0 has no reset and measures the read.
+  task automatic ring_reset_in_long_read(input int mode, input bit [31:0] held_value, input bit [31:0] new_value);
+    bit [31:0] value;
+    bit [1:0] status;
+    bit answered;
+    longint last;
+    longint sent;
+    int token;
+    logic [55:0] frame;
+
+    set_timeout(held_value);
+    ready_mode = 1;
+    last = pair_stream(cycle + 4, 240, 1, 24);
+    wait_until(cycle + 50);
+    token = ring_send(request_frame(1'b0, ADDRESS_LOG_DATA0, 32'h10C0DA7A));
+    sent = ring_cycle;
+    wait_ring(6);
+
+    case (mode)
+      0: begin
+        ring_wait(token, 60, frame, answered);
+        if (!answered || frame[49:48] != STATUS_DONE)
+          fail($sformatf("LOG_DATA0 read behind log writes: answered %0d status %b", answered, frame[49:48]));
+        else if (ring_answer_cycle[token] - sent < 16)
+          fail($sformatf("bench self-check: LOG_DATA0 read behind log writes took only %0d ring cycles",
+                         ring_answer_cycle[token] - sent));
+        note($sformatf("LOG_DATA0 read behind log writes answered after %0d ring cycles",
+                       ring_answer_cycle[token] - sent));
+      end
+      // No core clock edge falls within the pulse, so the core half first sees the reset after the ring_clk edge.
+      1: begin
+        @(posedge ring_clk);
+        #(9.3);
+        start_ring_reset();
+        #(0.5);
+        ring_rst_n = 1'b1;
+        wait_ring(3);
+        ring_node_reset = 1'b0;
+      end
+      default: begin
+        start_ring_reset();
+        wait_ring(3);
+        end_ring_reset(3);
+      end
+    endcase
+
+    // The first requests after the reset are served normally
+    ring_access(1'b0, ADDRESS_TIMEOUT, 32'h0, status, value, answered);
+    if (!answered || status != STATUS_DONE || value != held_value)
+      fail($sformatf("first read after a ring reset (mode %0d) in a long read: answered %0d status %b %s %08h",
+                     mode, answered, status, $sformatf("TIMEOUT %08h, expected", value), held_value));
+    ring_access(1'b1, ADDRESS_TIMEOUT, new_value, status, value, answered);
+    if (!answered || status != STATUS_DONE)
+      fail($sformatf("write after a ring reset (mode %0d) in a long read: answered %0d status %b", mode, answered,
+                     status));
+    model.timeout = new_value;
+    expect_register(ADDRESS_TIMEOUT, new_value);
+
+    ready_mode = 0;
+    wait_until(last + 2);
+    drain(4000);
+  endtask
+
   task automatic test_resets();
     bit [31:0] value;
     bit [1:0] status;
@@ -3265,6 +3379,7 @@ module orc_tb;
       if (value != CONTROL_DEFAULT)
         fail($sformatf("CONTROL %08h after a core reset during a read", value));
     end
+    core_reset_across_read();
     resume_model();
     void'(add(posted(REQUESTER_A)));
     void'(add(posted(REQUESTER_A)));
@@ -3338,6 +3453,11 @@ module orc_tb;
     wait_ring(2);
     release_ring_serving();
     ring_wait(token, 5, frame, answered);
+
+    // RING RESET DURING A LONG CORE ACCESS
+    ring_reset_in_long_read(0, 32'h00061000, 32'h00062000);
+    ring_reset_in_long_read(1, 32'h00063000, 32'h00064000);
+    ring_reset_in_long_read(2, 32'h00065000, 32'h00066000);
     set_timeout(TIMEOUT_DEFAULT);
     void'(add(posted(REQUESTER_A)));
     void'(add(posted(REQUESTER_A)));
