@@ -326,12 +326,21 @@ window. Such a header is checked as having passed every outstanding window recor
 unconfirmed. Its key and egress time then wait in the pending-match table (8 entries). When its record later reaches the
 head of its queue, the record is retired there and never becomes outstanding. An entry takes only a record stamped
 before its header left the device, so a later TLP with the same key is never taken by it. This holds however full the
-window is, at up to two records per cycle. When both lanes need an entry, lane 0 is served first. A header that finds
-the table full is neither checked nor held, and is counted in ``UNCHECKED``. A table entry expires when no record with a
-time stamp below its egress time is left in the queues, on its way to them, or between them and the window. The header
-is then reported as unmatched (kind 4). A header with no match while no older record is queued or in flight is not
-checked and is reported as unmatched at once. Unmatched reports are sent only while ``CONTROL.UNMATCHED`` is set, and
-always counted in ``UNMATCHED``.
+window is, at up to two records per cycle. When both lanes need an entry, lane 0 is served first. A header finds the
+table full only when its eight entries hold headers whose records may still be queued behind an older record whose
+header has not left. It is then neither checked nor held, and is counted in ``UNCHECKED``. A record spends one cycle
+between its queue and the window, and none waits there while the window is full. A table entry expires when no record
+with a time stamp below its egress time is left in the queues, on its way to them, or between them and the window. The
+header is then reported as unmatched (kind 4), and its entry can be given to a new header at once. It leaves the table
+within two cycles of that, and its report takes a result slot within five, later only while both result slots are in
+use. Reports of expired entries wait in a queue of eight. When that queue is full and a new header needs the entry of an
+expired header, that header's report is dropped, counted in ``VIOLATIONS_DROPPED`` and ``UNMATCHED``, and flagged lost
+in the next record that enters the FIFO. A header with no match while no older record is queued or in flight is not
+checked and is reported as unmatched at once. A record stamped in the header's own cycle is not older. While no older
+record waits in the queues, a header that leaves five or more cycles after its ingress header finds its record in the
+window. One that leaves four cycles after it takes the record as it is appended, with its violations flagged
+unconfirmed, and one that leaves one to three cycles after it is handled as a header without a match. Unmatched reports
+are sent only while ``CONTROL.UNMATCHED`` is set, and always counted in ``UNMATCHED``.
 
 **Timeout.** The oldest window record is retired, and counted in ``TIMEOUTS``, once ``TIME`` minus its time stamp
 reaches ``TIMEOUT`` and every older entry has left the window: within two cycles when it is already the oldest entry,
@@ -508,7 +517,7 @@ by ``COUNTER_CLEAR``. An increment in the cycle of the clear is lost.
      - ``VIOLATIONS_DROPPED``
      - RO
      - 0
-     - Violations and unmatched reports dropped at a full FIFO
+     - Violations and unmatched reports dropped at a full FIFO, and unmatched reports dropped at a full report queue
    * - 0x0115
      - ``UNCHECKED``
      - RO
@@ -687,10 +696,13 @@ outcome can occur.
    * - Two waiting headers and one queued record with their key
      - Of the headers that left the device after the record was stamped, the one that left first takes it. The other
        keeps waiting.
-   * - Two headers without a match and one free table entry
+   * - Two headers without a match and one table entry that is free or expired
      - Lane 0 takes the entry, lane 1 is counted in ``UNCHECKED``.
    * - A table entry expires while both result slots are in use
-     - Its unmatched report waits for a free slot, so it can follow records of later headers.
+     - Its unmatched report waits in the report queue for a free slot, so it can follow records of later headers.
+   * - A header needs a table entry, none is free, the report queue is full and an entry has expired
+     - The header takes the expired entry. That entry's report is dropped, counted in ``VIOLATIONS_DROPPED`` and
+       ``UNMATCHED``, and flagged lost.
    * - Two new records for the FIFO in one cycle with equal kind and j
      - Lane 1 is merged into lane 0's record, which enters with a merge count of 1.
    * - Two new records for the FIFO with room for one

@@ -151,9 +151,11 @@ An isolated violation reaches the port 9 cycles after its header, three cycles i
 three cycles as margin for timing closure. The log's rate limits bursts (see Verdict, log and bursts).
 
 On the ingress side a header is registered in cycle n, classified in n+1 and written to its queue at the end of n+2.
-The head read, the age merge and the append follow, so a record becomes outstanding about six cycles after its header
-was at the port. An egress header reaches E2 two cycles after the port. A TLP that the device forwards within about
-four cycles therefore finds its record still queued or in flight, and is handled as a header without a match.
+The head read, the age merge and the append follow. While no older record waits in the queues, a record is in the
+append stage in cycle n+6 and outstanding from n+7. An egress header reaches E2 two cycles after the port. A TLP that
+the device forwards five or more cycles after its ingress therefore finds its record in the window. At four cycles
+its header takes the record as it is appended, with its violations flagged unconfirmed, and at one to three cycles
+the header is handled as a header without a match.
 
 Hand estimates at the slow corner, with LVT cells, 5% OCV and the 30 ps uncertainty, put the select loop at about
 0.78 ns and the E2 key compare at about 0.75 ns. The timing of the first placement gives the real figures.
@@ -315,10 +317,14 @@ record was retired on timeout or dropped, or it never had one. We cannot tell th
   lane and egress time stamp are written to the pending-match table (8 entries). Lane 0 is served before lane 1.
 * A header without a match while no older record is queued or in flight is reported as unmatched at once (kind 4)
   and is not checked.
-* A header that finds the table full is neither checked nor held. It is counted in ``UNCHECKED``.
+* A header that finds all eight entries held by headers whose entries have not expired is neither checked nor held.
+  It is counted in ``UNCHECKED``.
 
-"Older" compares time stamps. We compare two stamps through their 32-bit difference taken as a signed number, which
-is right while every record is younger than 2^31 cycles.
+"Older" compares time stamps, so a record stamped in the header's own cycle is not older. We compare two stamps through
+their 32-bit difference taken as a signed number, which is right while every record is younger than 2^31 cycles. A
+record is loaded at its queue head three cycles after its write, or waits behind an older loaded head, so only the
+records written in the last two cycles can be queued with no head loaded. The retire unit registers their stamps, and
+the oldest queued stamp is the oldest loaded head's, or else the older of those writes.
 
 Every cycle the table is compared with the head record of each class queue and with the appended records. A queue
 head that hits an entry is retired at the head. It never enters the window, and the entry is freed. The retire unit
@@ -327,11 +333,17 @@ full window is therefore held only until its record reaches the head of its queu
 entries, the entry with the oldest egress time takes it.
 
 An entry expires when no record with a time stamp below its egress time is left in the queues, on the ingress path or
-between the queues and the window. No record can match it after that. The header is then reported as unmatched
-(kind 4) and the entry is freed, so a header whose record timed out or never existed cannot hold a slot. A kind-4
-report carries the header's key, lane and time stamp, and these equal the h fields of any unconfirmed violation found
-for the same header. A reader pairs the two and discards the violation. Kind-4 reports are sent only while
-``CONTROL.UNMATCHED`` is set, so with it clear an unconfirmed violation stays unresolved.
+between the queues and the window. No record can match it after that. Every entry is tested in every cycle. The two
+oldest expired entries leave the table in each cycle for a report queue of eight places, from which their unmatched
+reports (kind 4) take the result slots that the E4 headers leave free, two per cycle. A header whose record timed out or
+never existed therefore cannot keep another header out of the table. Only when the report queue is full does a new
+header take the entry of an expired header that is still in the table. That header's report is then dropped, counted in
+``VIOLATIONS_DROPPED`` and ``UNMATCHED``, and flagged lost in the next record that enters the FIFO, as a record that
+finds the FIFO full is. This needs more than two results per cycle over a long stretch: with three per cycle in a test
+outside the bench, the first report was dropped after 16 headers without a record. A kind-4 report carries the header's
+key, lane and time stamp, and these equal the h fields of any unconfirmed violation found for the same header. A reader
+pairs the two and discards the violation. Kind-4 reports are sent only while ``CONTROL.UNMATCHED`` is set, so with it
+clear an unconfirmed violation stays unresolved.
 
 Retire unit
 ~~~~~~~~~~~
@@ -372,10 +384,11 @@ Limits
 ~~~~~~
 
 * A TLP that passes more than ``WINDOW_DEPTH`` older outstanding TLPs is checked against the ``WINDOW_DEPTH`` oldest.
-* A header goes unchecked only when its record waits behind an older queued record whose header has not left, and
-  eight such headers already wait. Its record later enters the window and stays outstanding until its timeout, so
-  later headers can be flagged against it. ``UNCHECKED`` counts these headers, and a reader must treat violations
-  reported while it rises with care.
+* A header goes unchecked only when its record waits behind an older queued record whose header has not left, and eight
+  such headers already wait. Its record later enters the window and stays outstanding until its timeout, so later
+  headers can be flagged against it. ``UNCHECKED`` counts these headers, and a reader must treat violations reported
+  while it rises with care. A header without a record counts among the eight while an older record is still queued,
+  since the table cannot tell it from one whose record is queued, and never once its entry has expired.
 * A full class queue drops the record and counts it in ``QUEUE_OVERFLOWS``. Its header finds no match later.
 
 Aliasing
@@ -1204,7 +1217,8 @@ of a burst as stated in Verdict, log and bursts.
    * - ``registers``
      - Reset values of the registers and accesses to them over the ring.
    * - ``rules``
-     - Each rule with and without each exemption, the rule enables, two headers in one cycle with equal keys.
+     - Each rule with and without each exemption, the rule enables, two headers in one cycle with equal keys, and 49
+       64 B writes whose tag counts with the address, of which the last passes the first.
    * - ``completions``
      - Split completions at 64, 128, 256 and 512 B in order and with pieces swapped, including 4096 against 4032 and
        2048 against 1984. Forced posted hash aliases with and without RO, the hidden and the never-invented cases of
@@ -1218,12 +1232,14 @@ of a burst as stated in Verdict, log and bursts.
      - A deep pass, a device faster than the ingress path, stalled reads filling the window while writes pass them,
        a header whose record timed out, and every cycle offset between a header and the append of its record. A
        table full of reads claimed beside a posted queue head, and an entry that expires beside a younger write held
-       at that head.
+       at that head. A header without a match beside a record stamped two cycles before to two after it, on both
+       lanes, and a forwarded header behind eight headers of the device's own whose entries expire.
    * - ``timeout``
      - Timeouts, queue overflow, a full pending-match table.
    * - ``resets``
      - Core reset alone and ring reset alone, in mid-traffic and in mid-access, a core reset of 3 ns during a ring
-       write, and an access in the first cycle after each reset.
+       write, and an access in the first cycle after each reset. Ring resets of 0.5 ns and of three edges during a
+       long core access, and a core reset at each 2 ns offset after a ring read is sent.
    * - ``bist``
      - The memory test started and read over the ring, during traffic and on a quiet link with gating on, and a core
        reset on a quiet link.
