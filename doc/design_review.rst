@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work, from the requirements and the plan alone, by working concrete cases through
 it. Only faults shown by a failing case were reported. The table keeps each finding with the fix now in the
 Specification and the test or run that covers it. Run names in the last column are the bench runs (``+test=NAME``) listed in
-design.json. The models are those of the Model checking document.
+design.json. The models are those of the Model checking document. Rows 21 to 24 were found after layout, at the ports of the RTL,
+each with an input given cycle by cycle, and their fixes change the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -220,3 +221,37 @@ plan and the change with the outline fixed at the freeze.
      - The distance is a property of the outline and the bump lattice, which the chip sets. Static IR is measured
        with the real feed points at every full run (r11b: 1.16% VDD and 1.33% VSS against 2.4%).
      - ``signoff`` ir at each full run
+   * - 21
+     - A header without a match leaves in the cycle in which a read enters, with nothing else queued. The read's
+       record, stamped in the header's own cycle, was counted as older because its queue head was not yet loaded, so
+       the header was checked, gave a violation naming an unrelated outstanding write and took a table entry.
+     - medium
+     - The oldest queued stamp is known exactly: a record is loaded at its head three cycles after its write, so the
+       retire unit keeps the stamps of the last two cycles' writes. "Older" is decided by stamps alone, in E4 and in
+       expiry.
+     - ``pending`` (record two cycles before to two after the header, both lanes)
+   * - 22
+     - 64 B posted writes whose tag counts with the address: the reversed-tag fold gave 32 hashes over 1,024 writes,
+       so the 49th write took the first one's record and its pass of it went unreported.
+     - high
+     - The posted hash is the remainder modulo a primitive polynomial of degree 12, with 4,096 distinct hashes over
+       4,096 such writes at strides of 32 B to 4 KB.
+     - ``rules`` (P0 to P48), ``make hash-check``
+   * - 23
+     - Eight headers of the device's own wait in the table while a forwarded header needs an entry. Entries expired
+       one per cycle and only into a free result slot, so the forwarded header went unchecked and its record raised a
+       violation against every later write until its timeout.
+     - high
+     - Every entry is tested for expiry every cycle, and expired entries move to an 8-place report queue. A header is
+       refused only while all eight entries may still get a record. Under a long overload a report is dropped,
+       counted and flagged lost, never a header left unchecked.
+     - ``pending`` (forwarded header behind eight expiring entries, report queue overload)
+   * - 24
+     - A ring or core reset edge within tens of picoseconds of the other domain's clock edge reached its registers
+       through an asynchronously cleared synchronizer and split the handshake: an access pending with no request (every
+       later frame answered busy), an access done twice, or status 00 with stale data during a core reset.
+     - high
+     - Each reset reaches the other half only through a synchronizer on that half's clock, assertion included. A core
+       reset raises the acknowledge only for an access in flight, and a served flag gives status 01 with the request's
+       data. The ring half skips the first edge after its reset.
+     - Crossing configuration in sign-off; ``resets`` (short ring reset in a long access, core reset around a read)
