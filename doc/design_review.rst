@@ -3,9 +3,9 @@ Design review
 
 The plan was reviewed before design work, from the requirements and the plan alone, by working concrete cases through
 it. Only faults shown by a failing case were reported. The table keeps each finding with the fix now in the
-Specification and the test or run that covers it. Run names in the last column are the bench runs (``+test=NAME``) listed in
-design.json. The models are those of the Model checking document. Rows 21 to 24 were found after layout, at the ports of the RTL,
-each with an input given cycle by cycle, and their fixes change the RTL.
+Specification and the test or run that covers it. Run names in the last column are the bench runs (``+test=NAME``)
+listed in design.json. The models are those of the Model checking document. Rows 21 to 24 were found after layout, at
+the ports of the RTL, each with an input given cycle by cycle, and their fixes change the RTL.
 
 .. list-table::
    :header-rows: 1
