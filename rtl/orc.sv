@@ -172,6 +172,7 @@ module orc
     .reset         (reset),
     .gating_enable (gating_enable),
     .wake          (wake),
+    .port_wake     ((|ingress_valid) || (|egress_valid)),
     .ring_clk      (ring_clk),
     .clk_aon       (clk_aon),
     .clk_g0        (clk_g0),

@@ -5,6 +5,7 @@ module orc_clock_control (
   input  logic reset,
   input  logic gating_enable,
   input  logic wake,
+  input  logic port_wake,          // a header at either tap port
   input  logic ring_clk,
   output logic clk_aon,
   output logic clk_g0,
@@ -18,6 +19,8 @@ module orc_clock_control (
 
   logic [1:0] phase;
   logic       open_next;
+  logic       open_held;
+  logic       header_arriving;
   logic       aon_enable;
   logic [3:0] group_enable;
 
@@ -35,12 +38,17 @@ module orc_clock_control (
   // gates' enable path starts at a register and not at the units' leaf registers deep in
   // the tree. Wake terms that can rise while the gates are closed enter it a cycle early
   // (see the wake conditions of the specification); the others keep the gates open for
-  // one edge after they fall.
+  // one edge after they fall. A header at a tap port is registered apart from the other
+  // terms and ORed after the register: it arrives 400 ps into the cycle, and synthesis put
+  // it at the far end of the chain of busy terms (-134 ps after the tree in r23).
   assign open_next = !gating_enable || wake || reset;
 
   always_ff @(posedge clk_aon) begin
-    gates_open <= open_next;
+    open_held <= open_next;
+    header_arriving <= port_wake;
   end
+
+  assign gates_open = open_held || header_arriving;
 
   assign aon_enable = test_mode ? phase == 2'd0 : 1'b1;
 

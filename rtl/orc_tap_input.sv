@@ -46,8 +46,8 @@ module orc_tap_input (
     assign status[lane] = lane_status;
   end
 
-  // The port's own valid bits count too, so that the registered wake opens the gates for
-  // the edge after the one that registers the header.
-  assign busy = (|valid) | (|valid_in);
+  // The port's own valid bits wake the gates through a register of their own in the clock
+  // control, so busy holds the registered bits only.
+  assign busy = |valid;
 
 endmodule
