@@ -2667,6 +2667,183 @@ module orc_tb;
     scenarios_played++;
   endtask
 
+  // Forwarded writes pass a held write J on egress lane 0 in every cycle, and writes of the device's own, which never
+  // entered, leave beside them on lane 1. Every header breaks rule 0 against J, so no result slot is free for an
+  // unmatched report while both lanes run. Each own header waits in the table behind the forwarded records still
+  // queued and expires a few cycles later. Once eight entries and eight report places are taken, every further own
+  // header takes an expired entry and its report is dropped. Forwarded writes then keep lane 1 busy while the
+  // counters are read, and the reports leave once both lanes are quiet.
+  task automatic reports_dropped_under_load(input int own_count);
+    localparam bit [15:0] HELD = 16'h0448;
+    localparam bit [15:0] FORWARDED = 16'h0450;
+    localparam bit [15:0] DEVICE = 16'h0458;
+    localparam int LATENCY = 12;
+    localparam int HELD_REPORTS = 16;            // table entries and report places
+    localparam int TAIL = 400;                   // cycles of lane 1 traffic after the own headers
+    longint baseline[COUNTERS];
+    longint later[COUNTERS];
+    longint loaded_dropped;
+    longint loaded_unmatched;
+    longint loaded_unchecked;
+    longint fifo_dropped;
+    header_t held;
+    header_t h;
+    header_info_t info;
+    bit [30:0] own_key[$];
+    bit own_seen[$];
+    longint start;
+    longint own_start;
+    longint quiet_from;
+    longint header_cycle;
+    int held_id;
+    int forwarded_count;
+    int mark;
+    int loaded_mark;
+    int reports;
+    int received;
+    int loaded_flags;
+    int later_flags;
+    int early_flags;
+    int missing_violations;
+    int own;
+    bit [31:0] value_word;
+    violation_t v;
+
+    read_counters(baseline);
+    if (!model.offset_known)
+      fail("bench: time stamp offset unknown before the report drop test");
+    mark = log_records.size();
+    model_live = 1'b0;
+    stream_free = 1'b1;
+
+    // Traffic
+    start = cycle + 2;
+    own_start = start + 4 + LATENCY + 4;
+    quiet_from = own_start + own_count + TAIL;
+    held = memory_write(HELD, 10'd0, 64'h0000_0000_00A0_0000, 10'd16, 1'b0, 1'b0, 8'hFF);
+    held_id = next_id++;
+    put(1'b0, start, 1'b0, held, 16'h0, held_id);
+    forwarded_count = 0;
+    for (longint at = start + 4 + LATENCY; at < quiet_from; at++)
+      for (int lane = 0; lane < 2; lane++) begin
+        if (lane == 1 && at < own_start + own_count)
+          continue;
+        h = posted(FORWARDED);
+        put(1'b0, at - LATENCY, lane[0], h, 16'h0, next_id);
+        put(1'b1, at, lane[0], h, 16'h0, next_id);
+        next_id++;
+        forwarded_count++;
+      end
+    for (int k = 0; k < own_count; k++) begin
+      h = posted(DEVICE);
+      info = decode(h, model.skip0, model.skip1);
+      own_key.push_back(info.key);
+      own_seen.push_back(1'b0);
+      put(1'b1, own_start + k, 1'b1, h, 16'h0, next_id++);
+    end
+    put(1'b1, quiet_from + 10, 1'b0, held, 16'h0, held_id);
+
+    // Counters while both lanes still run, before any report can leave
+    wait_until(own_start + own_count + 20);
+    read_register(ADDRESS_COUNTERS + 16'(VIOLATIONS_DROPPED), value_word);
+    loaded_dropped = longint'(value_word) - baseline[VIOLATIONS_DROPPED];
+    read_register(ADDRESS_COUNTERS + 16'(UNMATCHED), value_word);
+    loaded_unmatched = longint'(value_word) - baseline[UNMATCHED];
+    read_register(ADDRESS_COUNTERS + 16'(UNCHECKED), value_word);
+    loaded_unchecked = longint'(value_word) - baseline[UNCHECKED];
+    loaded_mark = log_records.size();
+    if (cycle >= quiet_from)
+      fail("bench: counter reads outlasted the loaded stretch");
+    wait_until(quiet_from + 20);
+    drain();
+    read_counters(later);
+    check_quiet_state();
+
+    // Records: violations against J, and unmatched reports of own headers
+    reports = 0;
+    received = 0;
+    loaded_flags = 0;
+    later_flags = 0;
+    early_flags = 0;
+    for (int i = mark; i < log_records.size(); i++) begin
+      v = unpack_violation(log_records[i]);
+      header_cycle = longint'(v.h_time) - model.time_offset;
+      if (v.lost) begin
+        if (i < loaded_mark)
+          loaded_flags++;
+        else
+          later_flags++;
+        if (header_cycle < own_start + HELD_REPORTS - 1)
+          early_flags++;
+      end
+      if (v.kind == 4'd0 && v.j_requester == HELD && v.j_lane == 1'b0 &&
+          v.j_time == 32'(start + model.time_offset) && v.count != 8'd255 &&
+          (v.h_key[28:13] == FORWARDED || (v.h_key[28:13] == DEVICE && v.unconfirmed))) begin
+        received += 1 + v.count;
+        continue;
+      end
+      own = -1;
+      foreach (own_key[k])
+        if (own_key[k] == v.h_key && v.h_time == 32'(own_start + k + model.time_offset))
+          own = k;
+      if (unmatched_report(log_records[i], 1'b1) && own >= 0 && !own_seen[own]) begin
+        own_seen[own] = 1'b1;
+        reports++;
+      end else begin
+        fail($sformatf("report drop test: unexpected record %s", describe_violation(log_records[i])));
+      end
+    end
+
+    // Every own header is checked, then reported or counted as dropped
+    expect_growth("report drop test", "UNCHECKED", baseline[UNCHECKED], later[UNCHECKED], 0);
+    expect_growth("report drop test", "UNMATCHED", baseline[UNMATCHED], later[UNMATCHED], own_count);
+    expect_growth("report drop test", "CHECKED", baseline[CHECKED], later[CHECKED], forwarded_count + own_count + 1);
+    expect_growth("report drop test", "VIOLATIONS", baseline[VIOLATIONS], later[VIOLATIONS],
+                  forwarded_count + own_count);
+    expect_growth("report drop test", "TIMEOUTS", baseline[TIMEOUTS], later[TIMEOUTS], 0);
+    missing_violations = forwarded_count + own_count - received;
+    expect_growth("report drop test", "VIOLATIONS_DROPPED", baseline[VIOLATIONS_DROPPED], later[VIOLATIONS_DROPPED],
+                  own_count - reports + missing_violations);
+
+    // Reports dropped in the table while no slot was free
+    if (loaded_unchecked != 0)
+      fail($sformatf("report drop test: UNCHECKED grew by %0d while loaded", loaded_unchecked));
+    if (loaded_dropped != own_count - HELD_REPORTS || loaded_unmatched != loaded_dropped)
+      fail($sformatf("report drop test: VIOLATIONS_DROPPED grew by %0d and UNMATCHED by %0d while loaded, expected %0d",
+                     loaded_dropped, loaded_unmatched, own_count - HELD_REPORTS));
+    if (loaded_dropped < 1)
+      fail("report drop test: no report was dropped in the table");
+
+    // Lost flags follow the drops. The first drop comes with the 17th own header, so a record of a header that left
+    // before the 16th carries none.
+    fifo_dropped = later[VIOLATIONS_DROPPED] - baseline[VIOLATIONS_DROPPED] - loaded_dropped;
+    if (loaded_flags == 0)
+      fail("report drop test: no record after the reports dropped in the table carries the lost flag");
+    if (early_flags != 0)
+      fail($sformatf("report drop test: %0d records of headers before the first drop carry the lost flag",
+                     early_flags));
+    if (loaded_flags + later_flags > later[VIOLATIONS_DROPPED] - baseline[VIOLATIONS_DROPPED])
+      fail($sformatf("report drop test: %0d lost flags for %0d drops", loaded_flags + later_flags,
+                     later[VIOLATIONS_DROPPED] - baseline[VIOLATIONS_DROPPED]));
+    note($sformatf("report drops: %0d own headers, %0d reported, %0d dropped in the table, %0d at the FIFO, %0d violations missing, lost flags %0d loaded and %0d later",
+                   own_count, reports, loaded_dropped, fifo_dropped, missing_violations, loaded_flags, later_flags));
+
+    // The next record carries the lost flag if a report was dropped at the FIFO after the last one taken
+    adopt_counters();
+    adopt_trace();
+    resume_model();
+    mark = log_records.size();
+    void'(add(posted(REQUESTER_A)));
+    void'(add(posted(REQUESTER_A)));
+    play("record after the report drops", "0|1", "1|0", "1>0/0");
+    drain();
+    if (fifo_dropped > 0 && later_flags == 0 &&
+        !(log_records.size() > mark && unpack_violation(log_records[mark]).lost))
+      fail($sformatf("report drop test: %0d reports dropped at the FIFO and no later record carries the lost flag",
+                     fifo_dropped));
+    scenarios_played++;
+  endtask
+
   // Each case sends a write W whose egress comes 1 to 12 cycles after its ingress
   task automatic append_sweep(input string label, input bit with_held);
     header_t held;
@@ -2778,6 +2955,9 @@ module orc_tb;
 
     // An entry expires once the only queued record is younger than its header
     expiry_beside_younger_write("entry expires beside a younger write at the posted queue head");
+
+    // Unmatched reports dropped in the table while both result slots stay in use
+    reports_dropped_under_load(24);
 
     // A pass beyond the window is checked against the oldest records only
     for (int i = 0; i < WINDOW_DEPTH; i++)
