@@ -3435,6 +3435,133 @@ module orc_tb;
     drain(4000);
   endtask
 
+  // Releases the core reset 0.1 ns after a rising clk edge. The taps of cycle release_at + k are then sampled at the
+  // k-th edge after the release, and the core leaves reset at the second or third of them.
+  task automatic release_core_after_edge(output longint release_at);
+    @(posedge clk);
+    #(0.1);
+    rst_n = 1'b1;
+    release_at = cycle;
+    core_release_cycle = cycle;
+    offset_low = -(cycle + 4);
+    offset_high = -cycle;
+    model.core_reset();
+    log_records.delete();
+  endtask
+
+  task automatic expect_counter(input int index, input int low, input int high, input string label);
+    bit [31:0] value;
+    read_register(ADDRESS_COUNTERS + 16'(index), value);
+    if (value < low || value > high)
+      fail($sformatf("%s: counter %0d reads %0d, expected %0d to %0d", label, index, value, low, high));
+  endtask
+
+  // A header at each of the first six edges after a core release, on the ingress tap and then, after a second
+  // reset, on the egress tap. Those of the first two edges are ignored, that of the third may be, and the first
+  // header taken is stamped 0.
+  task automatic headers_at_core_release();
+    header_t sent[6];
+    header_info_t info;
+    violation_t v;
+    longint release_at;
+    int ignored;
+    int reports;
+    int others;
+
+    // INGRESS TAP
+    start_core_reset();
+    wait_cycles(10);
+    plan.delete();
+    free_records.delete();
+    release_core_after_edge(release_at);
+    for (int k = 0; k < 6; k++) begin
+      sent[k] = posted(REQUESTER_A);
+      put(1'b0, release_at + 1 + k, 1'b0, sent[k], 16'h0, next_id + k);
+    end
+
+    // Egress in order but for the last two, so that the sixth passes the fifth and names its stamp
+    for (int k = 0; k < 6; k++) begin
+      int i;
+      i = k < 4 ? k : 9 - k;
+      put(1'b1, release_at + 31 + k, 1'b0, sent[i], 16'h0, next_id + i);
+    end
+    next_id += 6;
+    wait_until(release_at + 40);
+    drain();
+
+    ignored = 0;
+    foreach (free_records[r])
+      if (unpack_violation(free_records[r]).kind == KIND_UNMATCHED)
+        ignored++;
+    if (ignored < 2 || ignored > 3)
+      fail($sformatf("%0d of the ingress headers at edges 1 to 6 after the core release were ignored, %s", ignored,
+                     "expected those of edges 1 and 2, and perhaps 3"));
+    reports = 0;
+    others = 0;
+    foreach (free_records[r]) begin
+      v = unpack_violation(free_records[r]);
+      if (v.kind == KIND_UNMATCHED) begin
+        info = decode(sent[reports < 6 ? reports : 5], 17'h0, 17'h0);
+        if (v.h_key != info.key || v.h_lane != 1'b0 || v.h_time != 32'(30 + reports - ignored))
+          fail($sformatf("unmatched report %0d after ingress headers at the core release: %s, %s %08h time %0d",
+                         reports, describe_violation(free_records[r]), "expected key", info.key,
+                         30 + reports - ignored));
+        reports++;
+      end else begin
+        info = decode(sent[5], 17'h0, 17'h0);
+        if (v.kind != 4'd0 || v.h_key != info.key || v.unconfirmed || v.j_requester != REQUESTER_A ||
+            v.h_time != 32'(34 - ignored) || v.j_time != 32'(4 - ignored))
+          fail($sformatf("violation after the ingress headers at the core release: %s, expected h time %0d j time %0d",
+                         describe_violation(free_records[r]), 34 - ignored, 4 - ignored));
+        others++;
+      end
+    end
+    if (others != 1)
+      fail($sformatf("%0d violations after the ingress headers at the core release, expected 1", others));
+    expect_counter(INGRESS_RECORDS, 3, 4, "ingress headers at the core release");
+    expect_counter(INGRESS_RECORDS, 6 - ignored, 6 - ignored, "ingress headers at the core release");
+    expect_counter(EGRESS_HEADERS, 6, 6, "ingress headers at the core release");
+    expect_counter(UNMATCHED, ignored, ignored, "ingress headers at the core release");
+    note($sformatf("ingress headers of the first %0d edges after a core release were ignored", ignored));
+
+    // EGRESS TAP
+    // With no record anywhere, every egress header taken is reported as unmatched at once
+    start_core_reset();
+    wait_cycles(10);
+    free_records.delete();
+    release_core_after_edge(release_at);
+    for (int k = 0; k < 6; k++) begin
+      sent[k] = posted(REQUESTER_B);
+      put(1'b1, release_at + 1 + k, 1'b1, sent[k], 16'h0, next_id + k);
+    end
+    next_id += 6;
+    wait_until(release_at + 10);
+    drain();
+
+    ignored = 6 - free_records.size();
+    if (ignored < 2 || ignored > 3)
+      fail($sformatf("%0d of the egress headers at edges 1 to 6 after the core release were ignored, %s", ignored,
+                     "expected those of edges 1 and 2, and perhaps 3"));
+    foreach (free_records[r]) begin
+      v = unpack_violation(free_records[r]);
+      info = decode(sent[ignored + r < 6 ? ignored + r : 5], 17'h0, 17'h0);
+      if (v.kind != KIND_UNMATCHED || v.h_key != info.key || v.h_lane != 1'b1 || v.h_time != 32'(r))
+        fail($sformatf("record %0d after egress headers at the core release: %s, %s %08h time %0d", r,
+                       describe_violation(free_records[r]), "expected unmatched, key", info.key, r));
+    end
+    expect_counter(EGRESS_HEADERS, 3, 4, "egress headers at the core release");
+    expect_counter(EGRESS_HEADERS, 6 - ignored, 6 - ignored, "egress headers at the core release");
+    expect_counter(UNMATCHED, 6 - ignored, 6 - ignored, "egress headers at the core release");
+    expect_counter(INGRESS_RECORDS, 0, 0, "egress headers at the core release");
+    note($sformatf("egress headers of the first %0d edges after a core release were ignored", ignored));
+
+    adopt_counters();
+    adopt_trace();
+    model.time_offset = -(release_at + 1 + ignored);
+    model.offset_known = 1'b1;
+    resume_model();
+  endtask
+
   task automatic test_resets();
     bit [31:0] value;
     bit [1:0] status;
@@ -3543,6 +3670,9 @@ module orc_tb;
     model.time_offset = -(release_at + 1 + unmatched);
     model.offset_known = 1'b1;
     resume_model();
+
+    // HEADERS AT THE CORE RELEASE
+    headers_at_core_release();
 
     // CORE RESET IN MID-ACCESS
     for (int delay = 0; delay < 7; delay++) begin
