@@ -1352,7 +1352,7 @@ Mutants, coverage and our own scripts
   by group, and the throughput figure. A check in CI holds the placed design to the floorplan and scan targets.
 * Each of these scripts fails on a missing input, and must be seen to fail once on a bad input before it is used.
 
-Five mutants of the drawn set survive the bench. Each changes nothing that the ports and registers show, for the
+Three mutants of the drawn set survive the bench. Each changes nothing that the ports and registers show, for the
 reasons below, so no test can catch it.
 
 With the trace's readout request edge held (``request_before`` stuck at 0 in ``u_egress_trace``), the trace reads the
@@ -1367,27 +1367,9 @@ or after test mode, and the gate then skips that one edge. At power-up the core 
 hold scan or capture data, and the core must be reset before functional use, so the skipped edge falls before or
 within that reset.
 
-Two mutants hold a unit's ``busy`` bit high: the log's, with its ring read term stuck at 1, and the trace's, with its
-input valid term stuck at 1. The wake logic then keeps ``g0`` to ``g3`` open at every edge, as with idle gating off,
-and the Interface document gives the same behaviour at the ports for both settings of ``CONTROL`` bit 8. ``STATUS``
-bit 16 cannot show the difference. A ring access starts in the bridge, whose start is a wake term, so the gates are
-open in the cycle in which the register block reads the bit, and it reads 1 in every access. On the RTL, a read after
-200 idle cycles with gating on returns ``STATUS`` 0x00010000. The effect of these two mutants is power only.
-
-With the reset value of ``queued_unknown`` in the retire unit inverted, the flag reads 1 instead of 0 from the first
-edge of a core reset or of a memory test up to the first edge after it ends. It is read in two places only. In E4 it
-can send a header without a match to the table instead of reporting it, and in the table it can hold back an expiry.
-Both uses are gated by state that the same reset or test clears at the same edges, the E4 valid bits and the table's
-entry valid bits. In func the retire unit, E4 and the table take the same edges, and the gates stay open for one edge
-after the reset or the test ends, at which edge the flag takes its functional value again. Until then no E4 header and
-no table entry can exist, because a header needs two edges after the reset or the test to reach E4 and an entry is
-written only from E4. The flag itself is neither a wake term nor shown in any register. Test mode needs no case of its
-own, for the reason given for the ``test_mode`` mutant above.
-
-We ran the twelve bench runs on the RTL of f572f66 with this mutant and with a copy of the flag that keeps the
-original reset value. The two differ in 8,982 cycles, all of them inside a reset or a memory test or in the 35 cycles
-right after one, and in none of them does E4 hold a header or the table an entry (the bench has 11,350 such cycles in
-all). The ports, the checker's five counts and its result valid bits, sampled at every edge of ``clk`` and
-``ring_clk``, were also compared with those of the unchanged RTL and are equal in every run. The same comparison
-differs, and the bench fails, in the ``pending`` and ``random`` runs when the flag is held at 1 while any queue holds
-a record.
+With the log's ring read term stuck at 1 in its ``busy`` bit, the wake logic keeps ``g0`` to ``g3`` open at every
+edge, as with idle gating off, and the Interface document gives the same behaviour at the ports for both settings of
+``CONTROL`` bit 8. ``STATUS`` bit 16 cannot show the difference. A ring access starts in the bridge, whose start is a
+wake term, so the gates are open in the cycle in which the register block reads the bit, and it reads 1 in every
+access. On the RTL, a read after 200 idle cycles with gating on returns ``STATUS`` 0x00010000. The effect of this
+mutant is power only.
