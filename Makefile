@@ -7,7 +7,8 @@ THREADS ?= 8
 FLOW_BLOCK ?= orc
 FLOW_BUILD ?= build/$(FLOW_BLOCK)
 FLOW_THREADS := $(THREADS)
-export FLOW_BLOCK FLOW_BUILD FLOW_THREADS
+FINISH_FROM ?= 5_eco
+export FLOW_BLOCK FLOW_BUILD FLOW_THREADS FINISH_FROM
 export TMPDIR := /tmp
 
 OPENROAD := openroad -no_init -no_splash -exit

@@ -15,7 +15,7 @@ global_route_hash := $(call content_hash,flow/lib/*.tcl flow/stages/global_route
 route_hash := $(call content_hash,flow/lib/*.tcl flow/stages/route.tcl \
   blocks/$(FLOW_BLOCK)/setup.tcl constraints/*.sdc) $(shell openroad -version)
 finish_hash := $(call content_hash,flow/lib/*.tcl flow/stages/finish.tcl scripts/stream_gds.py \
-  blocks/$(FLOW_BLOCK)/setup.tcl constraints/*.sdc) $(shell openroad -version) $(shell klayout -v)
+  blocks/$(FLOW_BLOCK)/setup.tcl constraints/*.sdc) $(shell openroad -version) $(shell klayout -v) $(FINISH_FROM)
 views_hash := $(call content_hash,flow/lib/*.tcl flow/stages/views.tcl \
   blocks/$(FLOW_BLOCK)/setup.tcl constraints/*.sdc) $(shell openroad -version)
 eco_hash := $(call content_hash,flow/lib/*.tcl flow/stages/eco.tcl flow/stages/eco_route.tcl flow/stages/eco_check.tcl \
@@ -98,7 +98,9 @@ $(FLOW_BUILD)/5_eco.spef: $(FLOW_BUILD)/5_eco.odb
 	EXTRACT_STAGE=5_eco $(OPENROAD) -log $(LOGS)/5_eco_extract.log flow/stages/extract.tcl
 
 # FILL, DATABASE AND GDS
-$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/5_eco.odb $(STAMPS)/finish.hash
+# FINISH_FROM=5_route finishes the route as it stands, without the ECO, to read a
+# whole sign-off of a route; its figures are the route's own.
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/$(FINISH_FROM).odb $(STAMPS)/finish.hash
 	@mkdir -p $(LOGS)
 	$(OPENROAD) -log $(LOGS)/6_finish.log flow/stages/finish.tcl
 

@@ -1,7 +1,11 @@
 source flow/lib/openroad.tcl
 source flow/lib/backend.tcl
 set ::clock_tree_built 1
-load_stage 5_eco ss
+set finish_from 5_eco
+if {[info exists ::env(FINISH_FROM)] && $::env(FINISH_FROM) ne ""} {
+  set finish_from $::env(FINISH_FROM)
+}
+load_stage $finish_from ss
 
 # FILL
 # Every free site is filled, because the kit's deck needs unbroken rails and wells.
