@@ -104,8 +104,7 @@ reason = "access fields held by the ring node while the request is high, loaded 
 [[crossing]]
 scheme = "qualified"
 from = ["bridge_read_data", "csr_status", "u_ring_bridge.served"]
-to = ["bridge_write_data", "u_ring_node.held_status"]
-reason = "read data, status and the flag that tells an answer from a core reset, held by the core from its acknowledge until the next request, loaded on the ring side on the synchronized acknowledge"
+reason = "read data, status and the flag that tells an answer from a core reset, held by the core from its acknowledge until the next request, loaded on the ring side on the synchronized acknowledge; the flag also enters the clock gate of the ring side's data register, since an answer of status 01 keeps the request's data"
 
 [[crossing]]
 scheme = "reset"
