@@ -381,3 +381,23 @@ hold at the fast corner. Area is standard-cell area from the stage's database, o
      - 13,934 after the router's iteration 0
      - 
      - r21_eco.rst
+   * - r23
+     - b7f03ad
+     - RTL repairs from synthesis to global route, stopped in its repair
+     - -134.4 (tree: the tap port's wake term at the far end of a chain of busy terms)
+     - -13.43
+     - 
+     - 0
+     - 
+     - 81,298
+     - r24_rtl_repairs.rst
+   * - r24
+     - 635e53e
+     - RTL repairs from synthesis to GDS without the ECO (``FINISH_FROM=5_route``), whole ``signoff run``: SIGNOFF FAIL
+     - -63.9
+     - -15.91
+     - -2.4 (shift and capture at FF; func met)
+     - 0
+     - 7 (router and sign-off's routing check)
+     - 80,104
+     - r24_rtl_repairs.rst

@@ -1,0 +1,177 @@
+r23 and r24: the repaired RTL from an empty build folder
+========================================================
+
+The RTL changed in four places since r19 (``doc/design_review.rst``, rows 21 to 24): the posted hash, the oldest
+queued stamp, expiry of the pending-match table with its report queue, and the reset crossing of the ring bridge. Both
+runs start from synthesis in an empty build folder, with ``make global-route`` at 8 threads and nothing else of size
+running beside them.
+
+No simulation fails before the bridge's reset repair for the defect itself, because it needs a reset edge within tens
+of picoseconds of a clock edge. The bridge's crossing entries in ``signoff/orc.toml`` state what the RTL now does, and
+the crossing check reads them only on a finished layout.
+
+r23: two paths that the repairs lengthened
+------------------------------------------
+
+r23 ran the RTL of b7f03ad. Its first synthesis read -682.3 ps at the floorplan with ideal clocks (TNS -120.7 ns),
+on ``egress_tap_header`` to ``egress_record``. The posted hash was written as a division loop, and synthesis built it
+as a chain of 58 dependent steps. With each hash bit written as the XOR of the input bits of its constant column, and
+the counters' second increment summed where the increments are registered (9ce7848), the floorplan was met.
+
+r23 was then carried to global route:
+
+.. code-block:: text
+
+   stage 3_place   setup_wns_ps -89.1   setup_tns_ps -311.1
+   stage 4_cts     setup_wns_ps -134.4  setup_tns_ps -13433.4
+   gates_open$_DFF_P_/D  required 1296.44  actual 1430.82  slack -134.38 (VIOLATED)
+
+The worst path ran from ``ingress_valid[1]``, which arrives 400 ps into the cycle, through ten AND4 gates of the units'
+busy terms to ``gates_open``. ABC sees every input at time 0, so it put the late port term at the far end of the
+chain. The tap inputs' busy bits now hold their registered valid bits only, and the port valid bits wake the gates
+through a flop of their own beside the root gates, ORed after the register (635e53e). r23 was stopped during its
+global route repair.
+
+r24: the repaired RTL to global route
+-------------------------------------
+
+r24 ran the RTL of 635e53e with the flow of 635e53e, to global route at 8 threads, then ``make route`` at 14 threads,
+then ``make finish FINISH_FROM=5_route`` (the route as it stands, without the ECO) and a whole ``signoff run -j 10
+--record``, with ``make views``, ``make four-state-reset`` and ``make final-checks`` at 4 threads beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+     - Cells
+     - Utilization
+     - Setup at SS
+   * - Synthesis and floorplan
+     - 2 min
+     - 72,663
+     - 54.18%
+     - met with ideal clocks
+   * - Global placement
+     - 13 min
+     -
+     -
+     -
+   * - Detailed placement and repair
+     - 3 min
+     - 71,843
+     - 57.81%
+     - met
+   * - Tree, hold repair and clock reports
+     - 15 min
+     - 79,888 (6,907 hold buffers)
+     - 60.80%
+     - -16.0 ps, one endpoint (``open_held``)
+   * - Global route
+     - 4 min, and 9 min of repair
+     -
+     -
+     - -22.7 ps before repair, TNS -0.60 ns; -35.3 ps and -5.09 ns after it; overflow 0
+   * - Detailed route and extraction, 14 threads
+     - 52 min
+     - 80,104
+     - 60.86%
+     - -63.9 ps, TNS -15.91 ns at 748 endpoints
+   * - Fill and GDS
+     - 1 min
+     -
+     -
+     -
+
+The synthesized netlist has 4,900 more cells than r19's (67,763): the report queue of the pending-match table (512
+flops), the eight expiry compares and the posted hash's XOR trees. Utilization at the floorplan rose from 51.82% to
+54.18%, within the floorplan check's 3 points of 52% on the same outline.
+
+The global route used 875,394 um of wire (r19: 915,784 um), with no overflow and M2 at 64.5% of its capacity.
+
+Detailed route
+--------------
+
+.. list-table:: Router markers and time of each pass, 14 threads
+   :header-rows: 1
+
+   * - Pass
+     - Markers
+     - Wall time
+     - CPU time
+   * - 0
+     - 30,228
+     - 12 min
+     - 2 h 34 min
+   * - 1
+     - 4,327
+     - 17 min
+     - 3 h 42 min
+   * - 2
+     - 3,182
+     - 12 min
+     - 2 h 19 min
+   * - 3
+     - 55
+     - 6 min
+     - 1 h 10 min
+   * - 4 and 5 (guide tiles)
+     - 7
+     - 1 min
+     - 3 min
+
+The route took 48.6 min with a peak of 35.8 GB, against r19's 3 h 14 min at 8 threads for about the same marker
+counts. Its CPU time was 9 h 49 min, about 74 min at 8 threads. r19's route ran beside other runs and its CPU time
+was not recorded, so how much of its time they took is not known. From synthesis to GDS r24 took 1 h 39 min, with
+nothing else of size running.
+
+The repair at global route made setup worse there (-22.7 to -35.3 ps, TNS -0.60 to -5.09 ns), as at r19 (-4.6 to
+-10.0 ps). The reason was not read. The route then missed by -63.9 ps, on the staged keys into the retire unit's
+registered head compares (``staged_next_key`` to ``key_equal``) and on the queue heads' records, which are the
+paths that the ECO's early launch and threshold swaps took from -60.9 to -7.4 ps on r19 (``runs/r21_eco.rst``).
+
+Sign-off
+--------
+
+.. code-block:: text
+
+   SIGNOFF FAIL orc (not signed off): 22 passed; failed: crossings, drc, lvs, slack, electrical, record;
+   open: routing; not applicable: frozen, antenna, rebuilt, levels, faults
+
+* crossings: one crossing had no entry, ``u_ring_bridge.served`` into the enable of the clock gate of the ring node's
+  data register. Synthesis folds "keep the request's data when the answer is 01" into that gate's enable. The
+  qualified entry of the bridge's held data now lists no destinations, and with it ``signoff run --only crossings``
+  on r24's database passes: the gate's enable follows from the synchronized acknowledge.
+* drc and lvs passed on every item but the pending rows of r19r1, which are removed. record failed the same way;
+  this run wrote ``runs/signoff.csv``.
+* slack: setup -63.9 ps in func at SS (748 endpoints, TNS -15.91 ns), and hold -2.4 ps at FF in shift and capture
+  on six endpoints from ``ring_in_frame`` into the ring node, against ``test_clk_g3``. Every other mode and corner
+  met, hold in func at FF included.
+* electrical: one net, the output of ``_080901_``, is over its capacitance limit (25.6 fF against 23.04 fF) and its
+  two pins over 320 ps of slew (333.6 ps).
+* routing (open): 7 markers, the router's own 7. Six are M3 spacing or end-of-line keep-out between signal nets
+  and VSS, one is M4 spacing between the completion queue's odd regfile and one of its head candidates.
+* Passed, among others: bench, mutants, coverage, gatesim, equiv, rtl, structure, placement, grid, ir, power,
+  parasitics, corners, macros, size.
+
+The project's own checks on the final database:
+
+.. code-block:: text
+
+   FIGURE scan_chains_flushed 16
+   FIGURE shift_ir_drop_pct 1.51
+   FIGURE functional_ir_drop_pct 2.94
+   FIGURE idle_ratio_pct 11.06
+   FIGURE slvt_share_pct 3.56
+   FIGURE floorplan_utilization_pct 54.18
+   MISS utilization 54.18% is off the 52% target
+   FIGURE unknown_outputs_rtl 0
+   FIGURE unknown_outputs_synth 0
+
+``make final-checks`` therefore fails, on the utilization alone. The memory test on the final netlist read
+``BIST_STATUS`` 00000006 for each finished test with good macros, and 00000802 with the stuck bit, naming the
+non-posted queue's odd regfile. The clock report at SS gives a mean insertion of 372.0 ps over the core's 9,974
+register and macro clock pins, group means within 13.8 ps and 66.0 ps between the earliest and latest pin; 225.3 ps
+at FF.
+
+Not run on r24: the ECO, so no figure here is after timing repair on the routed database.
