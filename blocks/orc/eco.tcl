@@ -94,10 +94,15 @@ report_corner_slack ${eco_stage}_early
 # No buffer is inserted for setup: a new buffer is planned on the net's global
 # route, which the routed nets no longer have (RSZ-0074 on r11's database).
 # The last pass may also size cells up and swap pins, and those cells' nets are
-# routed again.
+# routed again. The earlier passes skip the repair's last phase, which sizes up and
+# swaps pins whatever the sequence (7 size-ups and 38 pin swaps in r22's first three).
 for {set pass 1} {$pass <= $eco_setup_passes} {incr pass} {
-  set moves [expr {$pass < $eco_setup_passes ? "vt_swap" : "vt_swap,sizeup,swap"}]
-  repair_timing -setup -sequence $moves -repair_tns $eco_setup_share -max_iterations $eco_setup_moves
+  if {$pass < $eco_setup_passes} {
+    set moves [list -sequence vt_swap -skip_last_gasp]
+  } else {
+    set moves [list -sequence vt_swap,sizeup,swap]
+  }
+  repair_timing -setup {*}$moves -repair_tns $eco_setup_share -max_iterations $eco_setup_moves
   read_route_parasitics
   report_corner_slack ${eco_stage}_setup_$pass
   if {[sta::worst_slack_scene slow max] >= 0} {
@@ -139,7 +144,12 @@ puts "Skew buffers: $skew_buffers"
 report_corner_slack ${eco_stage}_skew
 
 # HOLD
-repair_timing -hold -hold_margin $::hold_margin
+# Against the route's extraction a smaller margin serves than at placement: r22's
+# ECO added 440 hold buffers at 15 ps where the route had two endpoints below 0, and
+# each is a net to route. 6 ps covers the 4 to 6 ps by which a block's hold reads
+# worse in the chip's flat timing.
+set eco_hold_margin 6
+repair_timing -hold -hold_margin $eco_hold_margin
 
 # LEFT-OVER HOLD ENDPOINTS
 # Hold repair can leave a few endpoints in each round (RSZ-0064; r11's ECO left
