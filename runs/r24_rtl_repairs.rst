@@ -175,3 +175,30 @@ register and macro clock pins, group means within 13.8 ps and 66.0 ps between th
 at FF.
 
 Not run on r24: the ECO, so no figure here is after timing repair on the routed database.
+
+The ECO on r24's route
+----------------------
+
+The ECO's first session (``make build/r24/objects/5_eco_patched_1.def``, 6 threads, 13 min) ran with the flow of
+0a37c80, whose threshold-swap passes skip the repair's last phase and whose hold margin is 6 ps:
+
+.. code-block:: text
+
+   Early launch u_checker.staged_next_key[18]$_DFF_P_: 468 failing paths start here, 761.8 ps setup room,
+     41.5 ps hold room, moved 35.1 ps
+   setup_slow_wns_ps -63.9   setup_slow_tns_ps -14143.2      (after early launch)
+   [INFO RSZ-0051] Resized 183 instances: 0 up, 0 up match, 0 down, 183 VT
+   setup_slow_wns_ps 0.0     setup_slow_tns_ps 0.0           (route's SPEF read again)
+   Skew buffers: 0
+   [INFO RSZ-0032] Inserted 3 hold buffers.
+   ECO nets named by the router's markers: 6
+   ECO nets routed again: 16
+
+One early launch and 183 threshold swaps took setup from -63.9 ps to met against the route's extraction, read again
+after the pass. Hold at FF in func needed 3 buffers, and one buffer repairs the net over its capacitance and slew
+limits. 16 nets are routed again, 6 of them for the route's markers. The flow's constraints declare the ring inputs false
+to ``core_clk``, the clock that the ring flops take through the ring mux when ``test_mode`` is free, so no stage of
+the flow times the hold of ``ring_in_frame`` against the test clock, and the ECO does not repair its miss in shift
+and capture.
+
+Its routing pass started with 30,095 nets near the changed ones as routed nets and 50,633 held.

@@ -36,9 +36,11 @@ ended in SIGNOFF FAIL (`runs/r24_rtl_repairs.rst`):
 - The other 22 checks passed, among them bench, mutants, coverage, gatesim, equiv, rtl, structure, placement, grid,
   ir, power, corners and macros.
 
-The ECO (early launch, threshold swaps timed against the extraction, hold and slew repair) has not run on r24. On
-r19's route it took setup from -60.9 to -7.4 ps before routing (`runs/r21_eco.rst`), and its router has not yet
-completed a pass that sign-off's routing check accepts.
+The ECO has not yet been signed off on r24. Its first session on r24's route (0a37c80) took setup from -63.9 ps to
+met against the route's extraction with one early launch and 183 threshold swaps, and added 3 hold buffers and one
+buffer on the net over its limits. Its routing pass, 16 nets with the 30,095 nets near them as routed nets, was
+running when these records were written. The ECO does not see the hold miss on the ring input in the test modes,
+because the flow's constraints do not time the ring inputs against the test clock.
 
 ## Targets and results
 
@@ -73,10 +75,13 @@ The macros have typical views only, so every timing and power figure that includ
 Each open item of sign-off has a row in `signoff/pending` with its figure and cause.
 
 - Setup misses by 63.9 ps at SS in func on r24's route, on the staged keys into the retire unit's registered head
-  compares and on the queue heads. The ECO, which took r19's route from -60.9 to -7.4 ps before routing, has not
-  run on r24. The repair at global route makes setup worse there (r24: -22.7 to -35.3 ps), and why was not read.
-- Hold misses by 2.4 ps at FF in shift and capture on six endpoints from `ring_in_frame` into the ring node, and one
-  net is over its capacitance and slew limits. Both are for the ECO's repairs.
+  compares and on the queue heads. The ECO's first session reads met against the route's extraction; its routing
+  pass, finish and sign-off are to come. The repair at global route makes setup worse there (r24: -22.7 to -35.3
+  ps), and why was not read.
+- Hold misses by 2.4 ps at FF in shift and capture on six endpoints from `ring_in_frame` into the ring node. The
+  flow's constraints declare the ring inputs false to `core_clk`, which the ring flops take through the ring mux
+  when `test_mode` is free, so no stage repairs it. One net is over its capacitance and slew limits, which the ECO
+  repairs with a buffer.
 - Routing: 7 markers on r24's route, 6 of them M3 signal wires against VSS. The ECO's router has not yet completed a
   pass that sign-off's routing check accepts (`runs/r21_eco.rst`).
 - Utilization is 54.18% at the floorplan against the 52% of the specification, on the same outline, since the
