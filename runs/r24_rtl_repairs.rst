@@ -201,4 +201,10 @@ to ``core_clk``, the clock that the ring flops take through the ring mux when ``
 the flow times the hold of ``ring_in_frame`` against the test clock, and the ECO does not repair its miss in shift
 and capture.
 
-Its routing pass started with 30,095 nets near the changed ones as routed nets and 50,633 held.
+Its routing pass, at 14 threads, started with 30,095 nets near the changed ones as routed nets and 50,633 held. The
+router counted 7,313 markers after iteration 0 and 3,559 after iteration 1, about 10 minutes each against the route's
+7 markers, and iteration 2 reached 20% in 10 minutes. The pass could not end, be checked, finished and signed off in
+the time left, so it was stopped and saved nothing. The first session's DEF and guides are kept in r24's build
+folder, so ``make build/r24/5_eco.odb FLOW_BUILD=build/r24`` takes up again at the routing pass while the ECO's
+files are unchanged. For 16 changed nets the router again works over the whole die, and the thousands of markers in
+its first iterations fall on nets that were clean after the route.

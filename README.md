@@ -38,8 +38,8 @@ ended in SIGNOFF FAIL (`runs/r24_rtl_repairs.rst`):
 
 The ECO has not yet been signed off on r24. Its first session on r24's route (0a37c80) took setup from -63.9 ps to
 met against the route's extraction with one early launch and 183 threshold swaps, and added 3 hold buffers and one
-buffer on the net over its limits. Its routing pass, 16 nets with the 30,095 nets near them as routed nets, was
-running when these records were written. The ECO does not see the hold miss on the ring input in the test modes,
+buffer on the net over its limits. Its routing pass, 16 nets with the 30,095 nets near them as routed nets, counted
+7,313 and then 3,559 markers in its first two iterations against the route's 7, and was stopped unfinished. The ECO does not see the hold miss on the ring input in the test modes,
 because the flow's constraints do not time the ring inputs against the test clock.
 
 ## Targets and results
