@@ -401,3 +401,13 @@ hold at the fast corner. Area is standard-cell area from the stage's database, o
      - 7 (router and sign-off's routing check)
      - 80,104
      - r24_rtl_repairs.rst
+   * - r24 ECO
+     - 0a37c80
+     - ECO from r24's route: 1 early launch, 183 threshold swaps, 3 hold buffers, 1 slew buffer, 16 nets; routing pass stopped in its iteration 2
+     - 0.0 (ECO's timing against the route's SPEF)
+     - 0.00
+     - 
+     - 
+     - 7,313 and 3,559 after the router's iterations 0 and 1
+     - 
+     - r24_rtl_repairs.rst
