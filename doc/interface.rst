@@ -640,8 +640,9 @@ two or three ``clk`` cycles after ``rst_n`` rises are therefore ignored, and the
 ring side sees the core reset through a synchronizer on ``ring_clk``. From two or three ``ring_clk`` edges after the
 fall of ``rst_n`` until two or three edges after the core leaves reset, ``RING_ID`` bit 0 is set and every other
 address is answered with status 01. A core reset shorter than a ``ring_clk`` period may not be seen there at all. An
-access in flight when a core reset begins is answered with status 01 and its request's data, unless it was already
-done, in which case it keeps its own status and data. A master that gets status 01 after a reset tries again.
+access in flight when a core reset begins is either done, before or after the reset, and answered with its own status
+and data, or not done and answered with status 01 and its request's data. A master that gets status 01 after a reset
+tries again.
 
 While the ring is in reset, ``ring_out_valid`` is low and frames at ``ring_in`` are lost, also in the first two or three
 ``ring_clk`` cycles after ``ring_rst_n`` rises. A ring reset leaves the core registers as they are.
