@@ -143,6 +143,22 @@ foreach register $short_registers {
 puts "Skew buffers: $skew_buffers"
 report_corner_slack ${eco_stage}_skew
 
+# RING INPUTS IN SCAN TEST
+# In scan test the ring flops take group 3's clock through the ring mux, and sign-off's
+# shift and capture modes time the ring inputs' hold against that clock's mean
+# arrival. The flow's constraints leave the ring inputs false to core_clk (section
+# RING CLOCK MUX), so no stage before this one repairs that hold: r24's sign-off found
+# ring_in_frame[11] at u_ring_node.forward_frame 2.4 ps short at FF in both modes.
+# Here their hold is timed against core_clk's mean arrival with no delay, as the
+# test modes do against group 3's; on r24's route that read -9.5 ps for the same
+# path, since core_clk's mean lay about 7 ps before group 3's. Setup against
+# core_clk stays false, and hold from ring_clk stays false by the crossing's rule.
+set ring_inputs [get_ports {ring_in_valid ring_in_frame*}]
+unset_path_exceptions -from $ring_inputs -to [get_clocks core_clk]
+set_false_path -setup -from $ring_inputs -to [get_clocks core_clk]
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 -add_delay $ring_inputs
+report_corner_slack ${eco_stage}_ring
+
 # HOLD
 # Against the route's extraction a smaller margin serves than at placement: r22's
 # ECO added 440 hold buffers at 15 ps where the route had two endpoints below 0, and

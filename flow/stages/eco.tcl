@@ -151,9 +151,9 @@ if {[llength $unguided] > 0} {
 }
 
 # ROUTER SESSION
-# With the held nets made special in a session read from the .odb, the router
-# crashed after its last pass while writing its pin access back (r19's ECO, signal
-# 11 in dbITerm::setAccessPoint). Read from the DEF, the same routing ended cleanly.
+# In a session read from the .odb, with some nets made special, the router crashed
+# after its last pass while writing its pin access back (r19's ECO, signal 11 in
+# dbITerm::setAccessPoint). Read from the DEF, the same routing ended cleanly.
 # The patched database therefore goes to flow/stages/eco_route.tcl as DEF with its
 # guides, for the first of the routing passes that the stage's rule in the flow's
 # make file runs.

@@ -5,15 +5,14 @@ read_db $build_dir/objects/${eco_stage}_routed_$pass.odb
 set_layers
 set block [ord::get_db_block]
 
-# CHECK WITH EVERY NET AS ITS OWN
-# The router checks a rerouted wire against a held net's shapes as it checks them
-# against a pin or a blockage, and applies no end-of-line or corner rule to the
-# held side. r19's first ECO ended with 62 router markers where the rule check of
-# its saved database, with every net a routed net of its own, found 1,510 (corner
+# CHECK OF THE SAVED DATABASE
+# Each routing pass of the ECO is checked here, in a session of its own with every
+# net as read from the saved database, in vertical strips (one check of the whole
+# die took more than 35 GB and was stopped). The router's own count can miss what
+# this finds: r19's first ECO, with the nets far from the changed ones held as
+# special nets, ended with 62 router markers where this check found 1,510 (corner
 # spacing and end-of-line keep-out on M2 to M5, each between a rerouted net and a
-# held neighbour). So each routing pass of the ECO is checked here, in a session
-# of its own with every net as read from the saved database, in vertical strips
-# (one check of the whole die took more than 35 GB and was stopped).
+# held neighbour).
 set check_strips 8
 set die [$block getDieArea]
 set width [expr {([$die dx] + $check_strips - 1) / $check_strips}]
@@ -41,10 +40,10 @@ puts "ECO check $pass: $markers markers naming [dict size $names] nets"
 
 # ANOTHER PASS OR THE STAGE
 # Every signal net that a marker names loses its wires and gets a global route,
-# and the next pass routes it with all other nets held. After the last pass the
-# database is the stage, with what is left listed in the report. A routing pass
-# takes about 25 minutes, most of it in the router's first two iterations over
-# the whole die, so the passes are bounded at two.
+# and the next pass routes it with every other net's wires kept. After the last
+# pass the database is the stage, with what is left listed in the report. A
+# routing pass covers the whole die in the router's first iterations, so the
+# passes are bounded at two.
 set last_pass 2
 set rerouted {}
 if {$markers > 0 && $pass < $last_pass} {
