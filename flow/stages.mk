@@ -21,6 +21,8 @@ views_hash := $(call content_hash,flow/lib/*.tcl flow/stages/views.tcl \
 eco_hash := $(call content_hash,flow/lib/*.tcl flow/stages/eco.tcl flow/stages/eco_route.tcl flow/stages/eco_check.tcl \
   blocks/$(FLOW_BLOCK)/setup.tcl blocks/$(FLOW_BLOCK)/eco.tcl blocks/$(FLOW_BLOCK)/repair.tcl constraints/*.sdc) \
   $(shell openroad -version)
+eco_swap_hash := $(call content_hash,flow/lib/*.tcl flow/stages/eco_swap.tcl \
+  blocks/$(FLOW_BLOCK)/setup.tcl blocks/$(FLOW_BLOCK)/repair.tcl constraints/*.sdc) $(shell openroad -version)
 
 $(eval $(call stamp_rule,cts,$(cts_hash)))
 $(eval $(call stamp_rule,clock_report,$(clock_report_hash)))
@@ -29,8 +31,9 @@ $(eval $(call stamp_rule,route,$(route_hash)))
 $(eval $(call stamp_rule,finish,$(finish_hash)))
 $(eval $(call stamp_rule,views,$(views_hash)))
 $(eval $(call stamp_rule,eco,$(eco_hash)))
+$(eval $(call stamp_rule,eco_swap,$(eco_swap_hash)))
 
-.PHONY: cts global-route route finish views eco
+.PHONY: cts global-route route finish views eco eco-swap
 
 cts: $(FLOW_BUILD)/4_cts.odb $(FLOW_BUILD)/reports/4_cts_clock_ss.rpt $(FLOW_BUILD)/reports/4_cts_clock_ff.rpt
 global-route: $(FLOW_BUILD)/5_1_global.odb
@@ -38,6 +41,7 @@ route: $(FLOW_BUILD)/5_route.odb
 finish: $(FLOW_BUILD)/6_final.gds
 views: $(VIEW_FILES)
 eco: $(FLOW_BUILD)/5_eco.odb
+eco-swap: $(FLOW_BUILD)/5_eco_swap.odb
 
 # CLOCK TREE
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb $(STAMPS)/cts.hash
@@ -96,6 +100,12 @@ $(FLOW_BUILD)/5_eco.odb: $(ECO_OBJECTS)/5_eco_patched_1.def
 # The ECO's own extraction, to read its result before the finish stage.
 $(FLOW_BUILD)/5_eco.spef: $(FLOW_BUILD)/5_eco.odb
 	EXTRACT_STAGE=5_eco $(OPENROAD) -log $(LOGS)/5_eco_extract.log flow/stages/extract.tcl
+
+# Threshold swaps against the ECO's own extraction, where its routing pass left
+# setup short; no routing follows. FINISH_FROM=5_eco_swap finishes it.
+$(FLOW_BUILD)/5_eco_swap.odb: $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/5_eco.spef $(STAMPS)/eco_swap.hash
+	@mkdir -p $(LOGS)
+	$(OPENROAD) -log $(LOGS)/5_eco_swap.log flow/stages/eco_swap.tcl
 
 # FILL, DATABASE AND GDS
 # FINISH_FROM=5_route finishes the route as it stands, without the ECO, to read a

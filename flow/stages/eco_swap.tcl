@@ -1,0 +1,63 @@
+source flow/lib/openroad.tcl
+source flow/lib/backend.tcl
+set ::clock_tree_built 1
+
+# THRESHOLD SWAPS ON THE ECO'S ROUTE
+# The ECO's routing pass routes every net again, not only the changed ones, so its
+# slack moves from what its edits met against the route's extraction. This stage
+# reads the ECO's own extraction and swaps thresholds only. A swap keeps the cell's
+# footprint, pins and location, so every wire stays as routed and the database needs
+# no routing pass. Hold is reported here, not repaired, since a hold buffer is a net
+# to route.
+set source_stage 5_eco
+set swap_stage 5_eco_swap
+load_stage_corners $source_stage
+proc read_eco_parasitics {} {
+  read_spef -corner slow $::build_dir/$::source_stage.spef
+  read_spef -corner fast $::build_dir/$::source_stage.spef
+}
+read_eco_parasitics
+report_corner_slack ${swap_stage}_start
+
+proc footprint {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {}
+}
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# The passes are those of the ECO's setup repair, with the last pass's size-ups and
+# pin swaps left out, since those change wires.
+for {set pass 1} {$pass <= $eco_setup_passes} {incr pass} {
+  if {[sta::worst_slack_scene slow max] >= 0} {
+    break
+  }
+  repair_timing -setup -sequence vt_swap -skip_last_gasp -repair_tns $eco_setup_share -max_iterations $eco_setup_moves
+  read_eco_parasitics
+  report_corner_slack ${swap_stage}_setup_$pass
+}
+
+# Every cell keeps its footprint and its place, and no cell comes or goes.
+set swaps 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists before($name)]} {
+    error "The swap stage added $name."
+  }
+  lassign $before($name) master location
+  if {[footprint $master] ne [footprint [[$inst getMaster] getName]] || $location ne [$inst getLocation]} {
+    error "The swap stage changed $name from $master to [[$inst getMaster] getName] or moved it."
+  }
+  if {$master ne [[$inst getMaster] getName]} {
+    incr swaps
+  }
+  unset before($name)
+}
+if {[array size before] > 0} {
+  error "The swap stage removed [array size before] cells."
+}
+puts "Threshold swaps: $swaps"
+report_corner_slack $swap_stage
+write_reports $swap_stage
+save_stage $swap_stage
