@@ -102,7 +102,8 @@ $(FLOW_BUILD)/5_eco.spef: $(FLOW_BUILD)/5_eco.odb
 	EXTRACT_STAGE=5_eco $(OPENROAD) -log $(LOGS)/5_eco_extract.log flow/stages/extract.tcl
 
 # Threshold swaps against the ECO's own extraction, where its routing pass left
-# setup short; no routing follows. FINISH_FROM=5_eco_swap finishes it.
+# setup short; no routing follows. The finish stage starts here unless FINISH_FROM
+# names another database.
 $(FLOW_BUILD)/5_eco_swap.odb: $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/5_eco.spef $(STAMPS)/eco_swap.hash
 	@mkdir -p $(LOGS)
 	$(OPENROAD) -log $(LOGS)/5_eco_swap.log flow/stages/eco_swap.tcl

@@ -1,7 +1,7 @@
 source flow/lib/openroad.tcl
 source flow/lib/backend.tcl
 set ::clock_tree_built 1
-set finish_from 5_eco
+set finish_from 5_eco_swap
 if {[info exists ::env(FINISH_FROM)] && $::env(FINISH_FROM) ne ""} {
   set finish_from $::env(FINISH_FROM)
 }
