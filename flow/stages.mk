@@ -18,7 +18,7 @@ finish_hash := $(call content_hash,flow/lib/*.tcl flow/stages/finish.tcl scripts
   blocks/$(FLOW_BLOCK)/setup.tcl constraints/*.sdc) $(shell openroad -version) $(shell klayout -v) $(FINISH_FROM)
 views_hash := $(call content_hash,flow/lib/*.tcl flow/stages/views.tcl \
   blocks/$(FLOW_BLOCK)/setup.tcl constraints/*.sdc) $(shell openroad -version)
-eco_hash := $(call content_hash,flow/lib/*.tcl flow/stages/eco.tcl flow/stages/eco_route.tcl flow/stages/eco_check.tcl \
+eco_hash := $(call content_hash,flow/lib/*.tcl flow/stages/eco.tcl flow/stages/eco_route.tcl \
   blocks/$(FLOW_BLOCK)/setup.tcl blocks/$(FLOW_BLOCK)/eco.tcl blocks/$(FLOW_BLOCK)/repair.tcl constraints/*.sdc) \
   $(shell openroad -version)
 eco_swap_hash := $(call content_hash,flow/lib/*.tcl flow/stages/eco_swap.tcl \
@@ -65,37 +65,19 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_global.odb $(STAMPS)/route.hash
 	$(OPENROAD) -log $(LOGS)/5_route.log flow/stages/route.tcl
 
 # ECO
-# Timing, slew and capacitance repair on the routed database. Only the nets that
-# it changes and those that the route's markers name are routed again, in up to
-# two passes; after each, a rule check of the saved database with every net as
-# its own names the nets for the next pass, or the last pass is saved as the stage.
+# Timing, slew and capacitance repair on the routed database, then one routing pass
+# that routes every net again from the ECO's global route (flow/stages/eco_route.tcl).
 # Each session's output is a file of its own, so that a stopped stage resumes at
-# the session that did not end: a routing pass takes hours with the near nets as
-# routed nets, and the edits before it about an hour.
+# the session that did not end.
 ECO_OBJECTS := $(FLOW_BUILD)/objects
 
-$(ECO_OBJECTS)/5_eco_patched_1.def: $(FLOW_BUILD)/5_route.odb $(STAMPS)/eco.hash
+$(ECO_OBJECTS)/5_eco_patched.def: $(FLOW_BUILD)/5_route.odb $(STAMPS)/eco.hash
 	@mkdir -p $(LOGS)
-	rm -f $(FLOW_BUILD)/5_eco.odb $(ECO_OBJECTS)/5_eco_patched_*.def $(ECO_OBJECTS)/5_eco_routed_*.odb \
-	  $(FLOW_BUILD)/reports/5_eco_check_*.rpt
+	rm -f $(FLOW_BUILD)/5_eco.odb $(ECO_OBJECTS)/5_eco_patched.*
 	$(OPENROAD) -log $(LOGS)/5_eco.log flow/stages/eco.tcl
 
-# A pass's routed database and its check report are made again only when they are
-# older than the pass's DEF and database.
-$(FLOW_BUILD)/5_eco.odb: $(ECO_OBJECTS)/5_eco_patched_1.def
-	for pass in 1 2; do \
-	  patched=$(ECO_OBJECTS)/5_eco_patched_$$pass.def; \
-	  routed=$(ECO_OBJECTS)/5_eco_routed_$$pass.odb; \
-	  check=$(FLOW_BUILD)/reports/5_eco_check_$$pass.rpt; \
-	  if [ ! $$routed -nt $$patched ]; then \
-	    ECO_PASS=$$pass $(OPENROAD) -log $(LOGS)/5_eco_route_$$pass.log flow/stages/eco_route.tcl || exit 1; \
-	  fi; \
-	  if [ ! $$check -nt $$routed ]; then \
-	    ECO_PASS=$$pass $(OPENROAD) -log $(LOGS)/5_eco_check_$$pass.log flow/stages/eco_check.tcl || exit 1; \
-	  fi; \
-	  test -f $@ && break; \
-	done; \
-	test -f $@
+$(FLOW_BUILD)/5_eco.odb: $(ECO_OBJECTS)/5_eco_patched.def
+	$(OPENROAD) -log $(LOGS)/5_eco_route.log flow/stages/eco_route.tcl
 
 # The ECO's own extraction, to read its result before the finish stage.
 $(FLOW_BUILD)/5_eco.spef: $(FLOW_BUILD)/5_eco.odb

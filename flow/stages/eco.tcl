@@ -155,12 +155,11 @@ if {[llength $unguided] > 0} {
 # after its last pass while writing its pin access back (r19's ECO, signal 11 in
 # dbITerm::setAccessPoint). Read from the DEF, the same routing ended cleanly.
 # The patched database therefore goes to flow/stages/eco_route.tcl as DEF with its
-# guides, for the first of the routing passes that the stage's rule in the flow's
-# make file runs.
+# guides.
 file mkdir $build_dir/objects
-write_def $build_dir/objects/${eco_stage}_patched_1.def
-write_guides $build_dir/objects/${eco_stage}_patched_1.guide
+write_def $build_dir/objects/${eco_stage}_patched.def
+write_guides $build_dir/objects/${eco_stage}_patched.guide
 set handle [open $build_dir/reports/${eco_stage}_markers.rpt w]
-puts $handle "eco_nets_routed [llength $changed]"
+puts $handle "eco_nets_changed [llength $changed]"
 puts $handle "route_marker_nets [dict size $marker_nets]"
 close $handle
