@@ -208,3 +208,47 @@ the time left, so it was stopped and saved nothing. The first session's DEF and 
 folder, so ``make build/r24/5_eco.odb FLOW_BUILD=build/r24`` takes up again at the routing pass while the ECO's
 files are unchanged. For 16 changed nets the router again works over the whole die, and the thousands of markers in
 its first iterations fall on nets that were clean after the route.
+
+The ECO on r24's route, with every wire kept
+--------------------------------------------
+
+The next attempt (686dfed, 8 threads) changed two things. The routing pass loaded every net with its wires as a
+routed net of the router's own, and held none as special nets. The ECO also timed the ring inputs' hold against
+``core_clk``'s mean arrival (``blocks/orc/eco.tcl``, section RING INPUTS IN SCAN TEST), which the flow's constraints
+leave false. The first session, 12 minutes:
+
+.. code-block:: text
+
+   setup_slow_wns_ps 0.0     (after one early launch and the threshold swaps, route's SPEF read again)
+   hold_slow_wns_ps -18.3    hold_slow_tns_ps -259.7   (ring inputs timed against core_clk)
+   hold_fast_wns_ps -9.5     hold_fast_tns_ps -134.7
+   [INFO RSZ-0046] Found 58 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 74 hold buffers.
+   Hold buffers at left-over endpoints: 0
+   ECO nets named by the router's markers: 6
+   ECO nets routed again: 158
+
+The path that sign-off found 2.4 ps short, ``ring_in_frame[11]`` into ``u_ring_node.forward_frame[11]`` at FF,
+read -9.5 ps here, because ``core_clk``'s mean arrival lies about 7 ps before group 3's. The 74 buffers are the
+hold repair's, at the 6 ps margin, on the ring input paths.
+
+The routing pass did not route only the changed nets. Its track assignment covered all 1.3 million guides, as
+the route stage's does:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 4666.     (iteration 0, 20 min 44 s)
+   [INFO DRT-0199]   Number of violations = 553.      (iteration 1, 20 min 32 s)
+   [ERROR DRT-1231] Pin egress_tap_header\[188\]$_DFF_P_/D does not have access point
+
+The error came 4 minutes into iteration 2 and ended the stage. The flop, its net from ``hold15167`` and its
+neighbours are where the route left them, and the route stage met no such error from the same placement. One
+reading, not confirmed: the router kept the wires that it read through its first iterations, and needed the pin's
+access point only when it ripped that net up near a marker. Why the pin has no access point in the ECO's session
+was not read.
+
+The routing pass now destroys every signal wire and routes from the ECO's global route, as the route stage does,
+with ten iterations, and saves the stage itself (ea7e6d6). The rule check of the saved database in strips and the
+second routing pass are gone, since they served nets held as special nets. A threshold-swap stage on the ECO's
+own extraction (``make eco-swap``, a7fcacf) follows it, for the slack that a new route moves, and the finish stage
+starts there by default.
