@@ -19,6 +19,16 @@ proc read_eco_parasitics {} {
 read_eco_parasitics
 report_corner_slack ${swap_stage}_start
 
+# GLOBAL ROUTER
+# A cell swap calls the global router's callback, which crashed in
+# GlobalRouter::addDirtyNet on r24's ECO database with no router set up. As in the
+# ECO's first session, global_route leaves every net that has wires alone and sets
+# the router up.
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 30
+
 proc footprint {master} {
   regsub {_ASAP7_75t_(R|L|SL)$} $master {}
 }
