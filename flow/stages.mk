@@ -21,7 +21,7 @@ views_hash := $(call content_hash,flow/lib/*.tcl flow/stages/views.tcl \
 eco_hash := $(call content_hash,flow/lib/*.tcl flow/stages/eco.tcl flow/stages/eco_route.tcl \
   blocks/$(FLOW_BLOCK)/setup.tcl blocks/$(FLOW_BLOCK)/eco.tcl blocks/$(FLOW_BLOCK)/repair.tcl constraints/*.sdc) \
   $(shell openroad -version)
-eco_swap_hash := $(call content_hash,flow/lib/*.tcl flow/stages/eco_swap.tcl \
+eco_swap_hash := $(call content_hash,flow/lib/*.tcl flow/stages/eco_swap.tcl flow/stages/eco_swap_apply.tcl \
   blocks/$(FLOW_BLOCK)/setup.tcl blocks/$(FLOW_BLOCK)/repair.tcl constraints/*.sdc) $(shell openroad -version)
 
 $(eval $(call stamp_rule,cts,$(cts_hash)))
@@ -89,6 +89,7 @@ $(FLOW_BUILD)/5_eco.spef: $(FLOW_BUILD)/5_eco.odb
 $(FLOW_BUILD)/5_eco_swap.odb: $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/5_eco.spef $(STAMPS)/eco_swap.hash
 	@mkdir -p $(LOGS)
 	$(OPENROAD) -log $(LOGS)/5_eco_swap.log flow/stages/eco_swap.tcl
+	$(OPENROAD) -log $(LOGS)/5_eco_swap_apply.log flow/stages/eco_swap_apply.tcl
 
 # FILL, DATABASE AND GDS
 # FINISH_FROM=5_route finishes the route as it stands, without the ECO, to read a

@@ -4,11 +4,12 @@ set ::clock_tree_built 1
 
 # THRESHOLD SWAPS ON THE ECO'S ROUTE
 # The ECO's routing pass routes every net again, not only the changed ones, so its
-# slack moves from what its edits met against the route's extraction. This stage
-# reads the ECO's own extraction and swaps thresholds only. A swap keeps the cell's
-# footprint, pins and location, so every wire stays as routed and the database needs
-# no routing pass. Hold is reported here, not repaired, since a hold buffer is a net
-# to route.
+# slack moves from what its edits met against the route's extraction. This session
+# reads the ECO's own extraction and chooses threshold swaps only, and writes them to
+# a list; flow/stages/eco_swap_apply.tcl makes them on the ECO's database. A swap
+# keeps the cell's footprint, pins and location, so every wire stays as routed and
+# the database needs no routing pass. Hold is reported here, not repaired, since a
+# hold buffer is a net to route.
 set source_stage 5_eco
 set swap_stage 5_eco_swap
 load_stage_corners $source_stage
@@ -21,9 +22,10 @@ report_corner_slack ${swap_stage}_start
 
 # GLOBAL ROUTER
 # A cell swap calls the global router's callback, which crashed in
-# GlobalRouter::addDirtyNet on r24's ECO database with no router set up. As in the
-# ECO's first session, global_route leaves every net that has wires alone and sets
-# the router up.
+# GlobalRouter::addDirtyNet on r24's ECO database with no router set up. With the
+# router set up, every net on a swapped cell lost its wire in the session (418 nets
+# open in sign-off's LVS of r24's first swap stage), so this session's database is
+# never saved: its swaps are made again in a session of their own.
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -49,25 +51,31 @@ for {set pass 1} {$pass <= $eco_setup_passes} {incr pass} {
 }
 
 # Every cell keeps its footprint and its place, and no cell comes or goes.
-set swaps 0
+set swaps {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![info exists before($name)]} {
     error "The swap stage added $name."
   }
   lassign $before($name) master location
-  if {[footprint $master] ne [footprint [[$inst getMaster] getName]] || $location ne [$inst getLocation]} {
-    error "The swap stage changed $name from $master to [[$inst getMaster] getName] or moved it."
+  set new_master [[$inst getMaster] getName]
+  if {[footprint $master] ne [footprint $new_master] || $location ne [$inst getLocation]} {
+    error "The swap stage changed $name from $master to $new_master or moved it."
   }
-  if {$master ne [[$inst getMaster] getName]} {
-    incr swaps
+  if {$master ne $new_master} {
+    lappend swaps [list $name $master $new_master]
   }
   unset before($name)
 }
 if {[array size before] > 0} {
   error "The swap stage removed [array size before] cells."
 }
-puts "Threshold swaps: $swaps"
+puts "Threshold swaps: [llength $swaps]"
 report_corner_slack $swap_stage
 write_reports $swap_stage
-save_stage $swap_stage
+file mkdir $build_dir/objects
+set handle [open $build_dir/objects/${swap_stage}_list.txt w]
+foreach swap $swaps {
+  puts $handle [join $swap " "]
+}
+close $handle
