@@ -252,3 +252,72 @@ with ten iterations, and saves the stage itself (ea7e6d6). The rule check of the
 second routing pass are gone, since they served nets held as special nets. A threshold-swap stage on the ECO's
 own extraction (``make eco-swap``, a7fcacf) follows it, for the slack that a new route moves, and the finish stage
 starts there by default.
+
+The ECO on r24's route, routed again from its global route
+----------------------------------------------------------
+
+The third attempt ran the flow of ea7e6d6: the first session as in the second attempt (13 minutes, 8 threads, the
+same edits: one early launch, the threshold swaps, 74 hold buffers on the ring inputs, one slew buffer, 158 nets with
+new pins or places), then the routing pass at 14 threads, with every signal wire destroyed (80,657 nets) and routed
+from the ECO's global route.
+
+.. list-table:: Router markers and time of each pass, 14 threads
+   :header-rows: 1
+
+   * - Pass
+     - Markers
+     - Wall time
+     - CPU time
+   * - 0
+     - 29,625
+     - 13 min
+     - 2 h 44 min
+   * - 1
+     - 4,178
+     - 18 min
+     - 3 h 43 min
+   * - 2
+     - 3,034
+     - 13 min
+     - 2 h 40 min
+   * - 3
+     - 84
+     - 7 min
+     - 1 h 20 min
+   * - 4 and 5 (guide tiles)
+     - 3
+     - 2 min
+     - 4 min
+   * - 6
+     - 0
+     - 1 min
+     - 10 min
+
+The pass took 53.7 min (10 h 40 min of CPU, peak 34.8 GB) and ended with no marker. Its sixth pass, which the
+route stage does not run, cleared the last three. No DRT-1231 came up.
+
+The new wires moved setup: the ECO's own extraction read -36.4 ps and TNS -2.24 ns at 250 endpoints, worst at
+``u_checker.u_retire.key_equal[1]``, where the edits had met against the route's extraction. The swap stage
+(``make eco-swap``) first crashed on its first swap in the global router's callback (``GlobalRouter::addDirtyNet``
+from ``dbInst::swapMaster``), because no global route had been set up in its session, as on r11's database in the
+ECO's first session. With ``global_route`` run first (a2462b5), 113 threshold swaps met setup against the
+ECO's extraction, read again after the pass (below). That database was finished, and sign-off's LVS found 418 of
+81,481 nets open, each an M1 pin of a swapped cell that no longer reached the rest of its net: in that session
+every net on a swapped cell had lost its wire (``net11418``: 658 um of wire in ``5_eco.odb``, none in
+``5_eco_swap.odb``). A plain session with the database alone and ``dbInst::swapMaster`` kept the wires. The swap
+stage now chooses the swaps in the timing session, writes them to a list, and makes them in a session of its own,
+which stops if any net's wire changed (1d07610). The first swap stage's sign-off was stopped after LVS.
+
+The new stage made the 113 swaps with every wire kept. Its wire check was run once on a bad input, a copy of the
+script that destroys ``net11418``'s wire after the swaps, and stopped with "A net's wire changed with the swaps."
+A copy that set the global router up before the swaps, as the timing session does, kept every wire too, so the
+loss in the timing session comes from the resizer's own swap, not from the router's callback alone; its cause was
+not read.
+
+.. code-block:: text
+
+   setup_slow_wns_ps -36.4   setup_slow_tns_ps -2243.3      (5_eco.spef)
+   [INFO RSZ-0051] Resized 113 instances: 0 up, 0 up match, 0 down, 113 VT
+   setup_slow_wns_ps 0.0     setup_slow_tns_ps 0.0          (5_eco.spef read again)
+   Threshold swaps: 113
+   cells 80179   slvt_share_pct 3.9   utilization_pct 60.88

@@ -411,3 +411,23 @@ hold at the fast corner. Area is standard-cell area from the stage's database, o
      - 7,313 and 3,559 after the router's iterations 0 and 1
      - 
      - r24_rtl_repairs.rst
+   * - r24 ECO b
+     - 686dfed
+     - ECO from r24's route with the ring inputs' test-mode hold timed (74 hold buffers, 158 nets) and every wire kept in the routing pass; stopped on DRT-1231 in the router's iteration 2
+     - 0.0 (ECO's timing against the route's SPEF)
+     - 0.00
+     - 
+     - 
+     - 4,666 and 553 after the router's iterations 0 and 1
+     - 
+     - r24_rtl_repairs.rst
+   * - r24 ECO c
+     - a2462b5
+     - ECO from r24's route, every net routed again from the ECO's global route, then 113 threshold swaps against the ECO's extraction; finished and signed off (see the record)
+     - 0.0 (swap stage against the ECO's SPEF; -36.4 before it)
+     - 0.00
+     - 
+     - 
+     - 0 (router)
+     - 80,179
+     - r24_rtl_repairs.rst

@@ -50,6 +50,52 @@ for {set pass 1} {$pass <= $eco_setup_passes} {incr pass} {
   report_corner_slack ${swap_stage}_setup_$pass
 }
 
+# SLEW
+# New wires move slew too: on r24's ECO route sign-off found 11 pins over the 320 ps
+# limit at SS (worst 339.5 ps) after the ECO's repair had met it on the route's
+# wires. The driver of each net with a pin over the limit takes the fastest
+# threshold of its footprint, which keeps its pins and wires.
+proc slew_violator_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+set slew_pins [slew_violator_pins]
+puts "Pins over their slew limit: [llength $slew_pins]"
+set slew_drivers {}
+foreach name $slew_pins {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 0} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    dict set slew_drivers [get_full_name [get_cells -of_objects $driver]] 1
+  }
+}
+set slew_swaps 0
+foreach cell [dict keys $slew_drivers] {
+  set inst [$block findInst [string map {[ \\[ ] \\]} $cell]]
+  if {$inst eq "NULL"} {
+    error "Slew driver $cell is not in the database."
+  }
+  set master [[$inst getMaster] getName]
+  set fastest [regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL}]
+  set target [[ord::get_db] findMaster $fastest]
+  if {$fastest ne $master && $target ne "NULL"} {
+    $inst swapMaster $target
+    incr slew_swaps
+  }
+}
+puts "Slew drivers: [dict size $slew_drivers], swapped to the fastest threshold: $slew_swaps"
+puts "Pins over their slew limit after the swaps: [llength [slew_violator_pins]]"
+
 # Every cell keeps its footprint and its place, and no cell comes or goes.
 set swaps {}
 foreach inst [$block getInsts] {

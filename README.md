@@ -121,7 +121,7 @@ place from `$FLOW_HOME`. Tools: Yosys (with `read_slang`), OpenROAD, Verilator, 
 |---|---|
 | `make ci` | The test command: the posted hash check, bench on RTL through `signoff`, the flow through global placement with its checks, `signoff --early` on the global placement database, and the floorplan check |
 | `make hash-check` | The posted hash's alias figures (`scripts/posted_hash_aliases.py`) |
-| `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`, `route`, `eco`, `finish` | One stage each, into `build/orc/`. `eco` runs the ECO and its routing passes. `finish` fills and streams the ECO's database, or the route's with `FINISH_FROM=5_route` |
+| `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`, `route`, `eco`, `eco-swap`, `finish` | One stage each, into `build/orc/`. `eco` runs the ECO's edits on the routed database and its routing pass, which routes every net again. `eco-swap` swaps thresholds only, against the ECO's own extraction. `finish` fills and streams the swap stage's database, or another with `FINISH_FROM` (`5_eco`, `5_route`) |
 | `make floorplan-trial` | A trial placement and global route of the floorplan, for the overflow over the macros (outside CI) |
 | `make views` | Hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC by mode, chain definitions, IR reports of func and shift |
 | `make model` | The Murphi models (outside CI) |
