@@ -321,3 +321,25 @@ not read.
    setup_slow_wns_ps 0.0     setup_slow_tns_ps 0.0          (5_eco.spef read again)
    Threshold swaps: 113
    cells 80179   slvt_share_pct 3.9   utilization_pct 60.88
+
+With the stage's slew swap (2206475: 114 swaps, one of them the SLVT driver of the net over the slew limit), the
+finish and a whole ``signoff run --record`` at ``-j 12`` (42.5 min) gave:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        63 of 63 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  routing      6 of 6 items passed, 2183 s
+   OPEN  clocks       slew/func/TT: 81.559 ps (at most 60), u_checker.staged_next_key[18]$_DFF_P_/CLK;
+                      1 of 10134 pins over (the same in shift and capture)
+   SIGNOFF OPEN orc (not signed off): 27 passed; open: clocks
+
+Setup slack is 0.4 ps and hold slack 2.1 ps in sign-off's figures, written to ``runs/signoff.csv``. The one open
+item is the register that the ECO's early launch moved: its clock pin now hangs on the input net of its former leaf
+buffer, driven by a BUFx12f with 14 leaf buffers on 598 um of wire, and sees 81.6 ps of slew at TT against the
+specification's 60 ps. The early launch checks the register's setup and hold room, not the clock slew limit. The
+run before the slew swap (1d07610, 113 swaps) had found the same pin, and the pending row was written from
+it. ``make views`` for this database wrote the functional IR report (2.94% VDD, 2.60% VSS at 1.25 times 57.00 mW);
+``make final-checks`` had not ended when these records were written, so its other figures are r24 route's.

@@ -422,8 +422,8 @@ hold at the fast corner. Area is standard-cell area from the stage's database, o
      - 
      - r24_rtl_repairs.rst
    * - r24 ECO c
-     - a2462b5
-     - ECO from r24's route, every net routed again from the ECO's global route, then 113 threshold swaps against the ECO's extraction; finished and signed off (see the record)
+     - 2206475
+     - ECO from r24's route, every net routed again from the ECO's global route, then 113 threshold swaps against the ECO's extraction and one SLVT driver for slew; whole ``signoff run``: SIGNOFF OPEN, clocks open on one pin's slew at TT (81.6 ps against 60)
      - 0.0 (swap stage against the ECO's SPEF; -36.4 before it)
      - 0.00
      - 
@@ -431,3 +431,13 @@ hold at the fast corner. Area is standard-cell area from the stage's database, o
      - 0 (router)
      - 80,179
      - r24_rtl_repairs.rst
+   * - r25
+     - 54e5324 (branch ``outline``)
+     - core sized at 52% for r24's netlist (211.68 x 132.57 um, die 213.30 x 134.19 um), synthesis to route, and the ECO's first session (28 threshold swaps, 50 ring hold buffers)
+     - -41.2
+     - -0.48
+     - 0.0
+     - 0
+     - 10 (router)
+     - 80,041
+     - r25_outline.rst (branch ``outline``)

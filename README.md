@@ -9,64 +9,79 @@ ten SRAM macros.
 
 ![orc routed and filled, run r24: three mirrored queue columns (west), window and matrix (middle), trace and log columns (east)](doc/images/orc_routed.png)
 
-The picture is made by `scripts/layout_picture.py` from the DEF of r24's final database. The strip beside the
-completion queue's odd macro holds fill only, and why the placer leaves it empty was not read.
+The picture is made by `scripts/layout_picture.py` from the DEF of r24's route, finished without the ECO. The strip
+beside the completion queue's odd macro holds fill only, and why the placer leaves it empty was not read.
 
 ## Status
 
-The block is not signed off. The RTL was repaired in four places (design review rows 21 to 24): the posted key no
-longer aliases writes whose tag counts with the address, a record stamped in a header's own cycle is no longer
-taken as older, expired entries of the pending-match table never keep a header out, and each reset reaches the
-other half of the ring bridge only through a synchronizer on that half's clock. The bench has a directed test for
-each of the first three that fails on the former RTL, and for the reset windows of the bridge that show in a
-zero-delay simulation.
+The block is not signed off. r24's layout with the ECO (RTL of 635e53e, flow of 2206475) ended its whole `signoff
+run --record` in SIGNOFF OPEN: 27 checks passed, and clocks is open on its one pending row, a clock pin's slew at TT
+on the one register that the ECO's early launch moved up its clock tree (`runs/r24_rtl_repairs.rst`, last
+sections).
 
-r24 took the repaired RTL (635e53e) from an empty build folder through detailed route in 1 h 39 min, and was finished
-straight from its route without the ECO (`make finish FINISH_FROM=5_route`, d73b186). Its whole `signoff run`
-ended in SIGNOFF FAIL (`runs/r24_rtl_repairs.rst`):
+- Passed on r24 with the ECO: setup and hold in every mode and corner, slew and capacitance, routing (no marker in
+  the router or in sign-off's routing check), DRC, LVS, crossings, equiv, gatesim, bench, mutants, coverage, IR,
+  power, grid and the rest. Worst setup slack 0.4 ps and worst hold slack 2.1 ps in sign-off's figures
+  (`runs/signoff.csv`, written by this run).
+- Failed: clocks. `u_checker.staged_next_key[18]`'s clock pin sees 81.6 ps of slew at TT against 60 ps. The ECO's
+  early launch moved that pin from its leaf buffer's output to the buffer's input net, which drives 14 leaf buffers
+  over 598 um of wire. The early launch checks the register's setup and hold room, not the clock slew limit. This is
+  the one pending row.
 
-- Failed: slack (setup -63.9 ps in func at SS, 748 endpoints; hold -2.4 ps at FF in shift and capture on six
-  endpoints of the ring input), electrical (one net over its capacitance limit and two pins over the slew limit),
-  and crossings (one crossing with no entry). Routing is open on 7 markers.
-- drc, lvs and record failed only on pending rows of r19r1 under which nothing failed any more. Those rows are
-  removed, and the run wrote `runs/signoff.csv`.
-- The crossing was `served`, the bridge's flag that tells an answer from a core reset, into the enable of the clock
-  gate of the ring node's data register. Its entry in `signoff/orc.toml` now covers it, and `signoff run --only
-  crossings` on r24's database passes with it.
-- The other 22 checks passed, among them bench, mutants, coverage, gatesim, equiv, rtl, structure, placement, grid,
-  ir, power, corners and macros.
+The RTL was repaired in four places (design review rows 21 to 24): the posted key no longer aliases writes whose tag
+counts with the address, a record stamped in a header's own cycle is no longer taken as older, expired entries of the
+pending-match table never keep a header out, and each reset reaches the other half of the ring bridge only through
+a synchronizer on that half's clock. The bench has a directed test for each of the first three that fails on the
+former RTL, and for the reset windows of the bridge that show in a zero-delay simulation.
 
-The ECO has not yet been signed off on r24. Its first session on r24's route (0a37c80) took setup from -63.9 ps to
-met against the route's extraction with one early launch and 183 threshold swaps, and added 3 hold buffers and one
-buffer on the net over its limits. Its routing pass, 16 nets with the 30,095 nets near them as routed nets, counted
-7,313 and then 3,559 markers in its first two iterations against the route's 7, and was stopped unfinished. The ECO does not see the hold miss on the ring input in the test modes,
-because the flow's constraints do not time the ring inputs against the test clock.
+The ECO on r24's route, as it now runs:
+
+1. Edits on the routed database against the route's extraction: one early launch, 183 threshold swaps (setup -63.9
+   ps to met), one slew buffer, and 74 hold buffers on the ring inputs. The ECO times those inputs' hold in the
+   test modes against `core_clk`, since the flow's constraints leave them false.
+2. A routing pass that routes every net again from the ECO's global route: 53.7 min at 14 threads, no marker after
+   its sixth pass. Routing only the changed nets failed twice: nets held as special nets left thousands of
+   markers, and wires kept as the router's own stopped on a pin without an access point (DRT-1231).
+3. A swap stage against the ECO's own extraction, since the new wires moved setup to -36.4 ps. It made 113
+   threshold swaps to met setup, and swapped one driver to SLVT for 11 pins over the data slew limit. The swaps are
+   chosen in the timing session and made in a session with the database alone, because in the timing session
+   every net on a swapped cell lost its wire (418 nets open in LVS before this was found).
+
+r25 (branch `outline`) sizes the core at 52% for r24's netlist, against the 54.18% that r24 reads in the outline
+fixed at the RTL freeze: core 211.68 x 132.57 um, 0.81 um from the die edge, die 213.30 x 134.19 um (28,623 um2,
+within the specification's die area). Its route reads -41.2 ps (TNS -0.48 ns) against r24's -63.9 ps (-15.91 ns),
+with 10 router markers, and the ECO's first session is done (28 swaps to met against the route's extraction, 50
+ring hold buffers). Its ECO routing pass, swap stage, finish and sign-off are to come
+(`runs/r25_outline.rst` on that branch). The branch also carries the specification's and integration notes'
+figures for that outline.
 
 ## Targets and results
 
-Figures are from r24 (RTL and flow of 635e53e to the route, finished straight from the route with d73b186) unless
-a run is named. Earlier runs are listed in `runs/runs.rst` with their records.
+Figures are from r24 with the ECO (RTL of 635e53e, route with its flow, ECO, swap stage and finish with the flow of
+2206475) unless a run is named; "r24 route" is the route finished without the ECO. `make final-checks` had not
+ended on the ECO's database when this was written, so its figures other than functional IR are r24 route's. Earlier
+runs are listed in `runs/runs.rst` with their records.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | -63.9 ps in func at SS (staged keys into the retire unit's head compares), met at TT and FF and in shift and capture; no ECO | `signoff` slack |
-| Hold | met in every mode at SS, TT and FF | -2.4 ps at FF in shift and capture on six endpoints of `ring_in_frame`; met in func | `signoff` slack |
-| Slew | 320 ps at SS | 2 pins over in every mode, worst 333.6 ps, on one net | `signoff` electrical |
-| Clock tree | one insertion delay for the five groups, about 380 ps aimed at | mean 372.0 ps at SS, group means within 13.8 ps, 66.0 ps over the core registers; 225.3 ps at FF | clock report on the final database |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | met in every mode and corner (r24 route: -63.9 ps in func at SS) | `signoff` slack |
+| Hold | met in every mode at SS, TT and FF | met (r24 route: -2.4 ps at FF in shift and capture on `ring_in_frame`) | `signoff` slack |
+| Slew | 320 ps at SS | met, with one driver swapped to SLVT in the swap stage; capacitance met | `signoff` electrical |
+| Clock tree | one insertion delay for the five groups, about 380 ps aimed at | mean 372.0 ps at SS, group means within 13.8 ps, 66.0 ps over the core registers; 225.3 ps at FF (r24 route). With the ECO, one register's clock pin sees 81.6 ps of slew at TT against 60 ps (open) | clock report on the final database |
 | Throughput | 2,000 egress headers checked per 1,000 cycles | 2,000 | `signoff` bench (RTL) |
 | Verdict latency | at most 12 cycles | 9 cycles, at most 12 in a three-record burst | bench `stream` |
-| Cell count | about 48,000 (estimate) | 80,104 in the final database, 72,663 synthesized | design figures, `signoff` |
+| Cell count | about 48,000 (estimate) | 80,179 in the final database, 72,663 synthesized | design figures, `signoff` |
 | Floorplan | 1.6:1 at 52% | core 207.36 x 129.87 um, 54.18% at the floorplan (missed, see open items) | design figures, `signoff` size |
-| SLVT share | at most 28% of cells | 3.56% | design figures |
-| Functional static IR | 2.4% per rail at the heaviest case, or 3% at 1.25 times it | 2.94% VDD, 2.60% VSS at 1.25 times 56.98 mW, worst at the core's north edge (34.3, 130.4 um) | functional IR script |
-| Shift static IR | 3% per rail | 1.07% VDD, 1.51% VSS for group 0 (14.1 mW in its 2.5 ns window) | shift IR script |
-| Idle power | standard-cell idle power at most 15% of full load | 11.06% | idle ratio script |
-| Power at the workload | input to IR | 56.70 mW at TT, 27.71 mW standard cells and 28.99 mW the macros' estimate | idle ratio script |
-| Memory test on the netlist | passes on good macros, names a faulty one | passes; a stuck bit in the non-posted queue's odd regfile reads 00000802, naming that regfile | memory test script |
-| Scan | every chain shifts on the final netlist | 16 chains flushed, no mismatch | scan shift script |
+| SLVT share | at most 28% of cells | 3.56% (r24 route) | design figures |
+| Functional static IR | 2.4% per rail at the heaviest case, or 3% at 1.25 times it | 2.94% VDD, 2.60% VSS at 1.25 times 57.00 mW, worst at the core's north edge (34.3, 130.4 um) | functional IR script |
+| Shift static IR | 3% per rail | 1.07% VDD, 1.51% VSS for group 0 (14.1 mW in its 2.5 ns window) (r24 route) | shift IR script |
+| Idle power | standard-cell idle power at most 15% of full load | 11.06% (r24 route) | idle ratio script |
+| Power at the workload | input to IR | 56.70 mW at TT, 27.71 mW standard cells and 28.99 mW the macros' estimate (r24 route) | idle ratio script |
+| Memory test on the netlist | passes on good macros, names a faulty one | passes; a stuck bit in the non-posted queue's odd regfile reads 00000802, naming that regfile (r24 route) | memory test script |
+| Scan | every chain shifts on the final netlist | 16 chains flushed, no mismatch (r24 route) | scan shift script |
 | Reset | no unknown output after reset | none in 400 samples (RTL and synthesized netlist) | four-state reset script |
 | Mutants and coverage | the sign-off bars | pass; 3 survivors, each explained in the specification | `signoff` mutants, coverage |
-| Layout | DRC, LVS and routing clean | DRC and LVS pass. Routing: 7 markers (6 on M3 against VSS, 1 on M4 at the completion queue's odd regfile) | `signoff` drc, lvs, routing |
+| Layout | DRC, LVS and routing clean | DRC, LVS and routing pass; no marker in the ECO's router or in sign-off's routing check (r24 route: 7 markers) | `signoff` drc, lvs, routing |
 
 The macros have typical views only, so every timing and power figure that includes them is an estimate.
 
@@ -74,25 +89,27 @@ The macros have typical views only, so every timing and power figure that includ
 
 Each open item of sign-off has a row in `signoff/pending` with its figure and cause.
 
-- Setup misses by 63.9 ps at SS in func on r24's route, on the staged keys into the retire unit's registered head
-  compares and on the queue heads. The ECO's first session reads met against the route's extraction; its routing
-  pass, finish and sign-off are to come. The repair at global route makes setup worse there (r24: -22.7 to -35.3
-  ps), and why was not read.
-- Hold misses by 2.4 ps at FF in shift and capture on six endpoints from `ring_in_frame` into the ring node. The
-  flow's constraints declare the ring inputs false to `core_clk`, which the ring flops take through the ring mux
-  when `test_mode` is free, so no stage repairs it. One net is over its capacitance and slew limits, which the ECO
-  repairs with a buffer.
-- Routing: 7 markers on r24's route, 6 of them M3 signal wires against VSS. The ECO's router has not yet completed a
-  pass that sign-off's routing check accepts (`runs/r21_eco.rst`).
-- Utilization is 54.18% at the floorplan against the 52% of the specification, on the same outline, since the
-  repairs added 4,900 cells (the report queue, the expiry compares and the posted hash). `make final-checks` fails
-  on it. The outline has not been enlarged.
+- Clock slew at TT: 81.6 ps against 60 ps at `u_checker.staged_next_key[18]`'s clock pin, the register that the
+  ECO's early launch moved to its leaf buffer's input net. The early launch needs a clock slew bound, or the ECO
+  can do without it now that a swap stage follows the routing pass; either needs the ECO run again (about 2 h with
+  sign-off).
+- Utilization is 54.18% at the floorplan against the 52% of the specification on r24, in the outline fixed at the
+  RTL freeze, since the repairs added 4,900 cells. `make final-checks` fails on it. r25 on branch `outline` meets it
+  with a larger core and a narrower margin, and is not yet signed off.
+- The ECO's routing pass routes the whole die again (54 min at 14 threads), so the ECO's edits meet timing only
+  against the route's wires, and the swap stage closes what the new wires move. Threshold swaps can close only so
+  much; a larger move would need another ECO round. Why the router found a pin without an access point when it kept
+  the routed wires was not read, nor why the resizer's swap lost wires in the timing session.
+- The route stage stops after five router passes (r24: 7 markers left, r25: 10); the ECO's sixth pass cleared its
+  last three. The route's markers are left to the ECO, which routes every net again.
+- The repair at global route makes setup worse (r24: -22.7 to -35.3 ps; r25: -16.9 to -20.2 ps), and why was not
+  read.
 - Functional IR is within its limit by 0.4 mV (2.94% against 3%), on the macros' estimated 3 mW an access.
 - Clock tree: 66.0 ps between the earliest and latest core register at SS.
 - Under more than two results per cycle for a long stretch, the unmatched report of an expired table entry can be
   dropped, counted in `VIOLATIONS_DROPPED` and `UNMATCHED` and flagged lost. A header without a record still counts
   among the eight table entries that can leave a header unchecked while an older record is queued.
-- CI took 2,260 s at the last landing, against the 20 minutes aimed at, because global placement's timing-driven
+- CI took 1,239 s at the last landing, just over the 20 minutes aimed at, because global placement's timing-driven
   mode takes most of it and is kept.
 - Mutant survivors, none failing the bar, are listed with their reasons in the specification's mutants section.
 - The checker reads no traffic class, so headers of every class are held to one order. The PCIe ordering rules apply
@@ -108,8 +125,8 @@ Release 1.0 is not made, because the block is not signed off. It will be the com
 empty build folder ends in SIGNOFF PASS, with these hand-off views from `make views`: GDS, LEF abstract, Liberty at
 SS and FF, netlist, SPEF, SDC for func, shift and capture, the scan chain and group definitions, and the IR reports
 of func and shift. Its known limitations are the traffic class that is not read, the macros' typical-only views, the
-bump land assumption and any miss listed then. The views of r24 were built (`make views` targets, flow of
-d73b186) but are not a release.
+bump land assumption and any miss listed then. The views of r24 with the ECO were built (`make views` targets,
+flow of 2206475) but are not a release.
 
 ## Building
 
